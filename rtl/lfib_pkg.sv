@@ -1,7 +1,7 @@
 package lfib_pkg;
 
   // write buffer
-  localparam int WRITE_BUFFER_DEPTH = 8;
+  localparam int WRITE_BUFFER_DEPTH = 16;
 
   // broadcast table codes
   localparam logic [1:0] TABLE_DESCRIPTOR = 2'd0;

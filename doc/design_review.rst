@@ -1,0 +1,92 @@
+===========================
+Kowloon-LFIB Design Review
+===========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each row below is a fault that was shown with a
+concrete case, together with its fix in Kowloon-LFIB Specification and the
+testbench run or check that covers it. Rows C1 to C3 come from a second
+review of the revised command port. Bench runs are named as in
+``make bench`` (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - FEC 5 uses member 100 with next hop 9. Software writes member 200, moves FEC 5 to base 200 and reprograms range 9 two cycles later. A lookup that read the old descriptor at R1 reads member 100 at R5 and the new range 9 at R8, and fails the range check. Up to 6 lookups per lane are hit.
+     - medium
+     - Two fences derived from R1, R5 and R8: 8 cycles from a descriptor broadcast to any member or range broadcast, 4 cycles from a member to a range broadcast.
+     - ``replace`` (the case itself and next-hop retirement under full load on all lanes), the Murphi broadcast model
+   * - O2
+     - A cleared range entry reads as base 0 and size 2^0, so a member with label 0 passes, and a retired next hop with valid 0 still passes its old block.
+     - medium
+     - An invalid range entry fails every label, with a separate code (3, range invalid).
+     - ``vectors`` (invalid range entries), ``corners`` (label 0 and range edges)
+   * - O3
+     - Scrub rewrote an entry only when the shadow needed a correction, so a single upset in one lane's copy stayed until a second upset made it uncorrectable, while read-back looked clean.
+     - medium
+     - Every scrub step that decodes rebroadcasts its entry, clean or corrected. The pass time at full load is derived.
+     - ``secded`` and ``corners`` (error planted in the lane copies only, gone after a pass)
+   * - O4
+     - Refusing every transfer during the table clear gave boot software a bus error on each poll of the clear status.
+     - medium
+     - Only table accesses get ERROR during the clear. Registers work, and STATUS has clear_done.
+     - ``corners`` (polls clear_done, table read right after each poll)
+   * - L1
+     - After rst_n alone the slave learns of the reset 7 to 9 ns late. Posted writes complete OKAY into a FIFO whose clk half is in reset, and stale writes are replayed or a read answer lands one read late.
+     - high
+     - No posted writes. A one-command handshake port whose clk half is reset only by the fabric reset answers ERROR while the sequencer is in reset.
+     - ``core_reset`` (rst_n in each cycle of a read and a write crossing, at the minimum length, access right after)
+   * - L2
+     - A synchronizer on hresetn held the slave in reset during the address phase of a transfer started right after the release, which then completed OKAY with no effect.
+     - high
+     - hresetn is an hclk input timed like the bus and used directly. Only the fabric reset state crosses into clk.
+     - ``fabric_reset`` (transfers in the first cycle after the release)
+   * - L3
+     - req_ready still held 1 at the edge where R0 was reset, so an accepted request vanished.
+     - medium
+     - Only req_ready resets from the port. The rest of the lane resets from a copy registered once.
+     - ``core_reset`` in mid-traffic, with the bench's check of every lane's reset window in all runs
+   * - L4
+     - Holding ready low through the 256-cycle clear broke the limit of one refusal in 16 after every reset.
+     - medium
+     - Lanes accept requests during the clear and answer descriptor invalid. The update waits 16 cycles after the shadow clear before any broadcast.
+     - ``corners`` (requests offered through reset and clear), the refusal check in every run
+   * - L5
+     - With a double error in shadow member M, the low read got ERROR but the high read returned the snapshot with OKAY, also after an hresetn between the two reads.
+     - medium
+     - The snapshot keeps the entry and its decode status. A high read gets ERROR unless it follows a low read of the same correctable entry.
+     - ``secded`` (double error in a shadow member), ``fabric_reset`` (hresetn between the reads), ``staging``
+   * - B1
+     - The M6-free band, 55 um tall, always lies over SRAMs. Fed only by M5 straps from its edges, a 256x32 macro dropped about 29 mV (4.1%) against the 1.0% partition share.
+     - high
+     - Partitions keep an M6 VDD and VSS pair about every 11 um in the band as power pins, which leaves about 1.2 mV in M5. The band grows to about 60 um.
+     - ``ir`` check of each partition, and the summed drop across the two levels
+   * - C1
+     - A long write waits on credits while hresetn resets the port. A register read issued after the release receives the old write's completion.
+     - high
+     - A command-outstanding flag in clk that hresetn does not clear. The port discards the old completion and presents no new command until the sequencer has finished.
+     - ``fabric_reset`` (buffers full of range writes, a long write in flight, hresetn, then a register read)
+   * - C2
+     - hresetn changed the command registers while the clk half captured them, and a torn address and data pair was written with valid ECC.
+     - high
+     - The hclk command payload has no reset and loads only with a new request. hresetn clears only request and state, and the hclk half starts no request until the clk half has been in reset.
+     - ``fabric_reset`` (hresetn in each hclk cycle of a read and a write), ``both_resets``
+   * - C3
+     - A member high write committed with the staged low word of another entry.
+     - medium
+     - The staged low word keeps its entry and a valid bit. A high write gets ERROR and changes nothing unless both match. The bit clears on a commit, on a failed low write and on either reset.
+     - ``staging`` (low of member 6, high of member 5, and a low write refused during the clear)
+
+Notes adopted with these findings: throughput is measured over whole
+multiples of 16 cycles, because 3.75 is met only as an equality at a
+saturated limiter. The minimum ``rst_n`` length also covers the registered
+reset stages and the credit return. Latency is counted from accepting edge
+to capturing edge. The member index stage closes only on LVT or SLVT cells,
+and the top's estimate of 10,000 cells must not be reached by padding.
