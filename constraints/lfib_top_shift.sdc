@@ -1,0 +1,56 @@
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan enable is held asserted through the shift
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs inside the partitions have only a typical view, so their cells take twice the derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# core ports
+set core_outside [at_mean_arrival clk]
+set core_inputs [get_ports {req*_valid req*_fec[*] req*_key[*] req*_tag[*] hdr_in[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[11] scan_in[12]}]
+set core_outputs [get_ports {req*_ready res* hdr_out[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[11] scan_out[12]}]
+set_input_delay {*}$core_outside -max 3000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 3000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# fabric ports
+set fabric_outside [at_mean_arrival hclk]
+set fabric_inputs [get_ports {ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_burst[*] ahb_prot[*] ahb_wdata[*] ahb_ready hresetn scan_in[10]}]
+set fabric_outputs [get_ports {ahb_readyout ahb_resp ahb_rdata[*] scan_out[10]}]
+set_input_delay {*}$fabric_outside -max 3000 $fabric_inputs
+set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
+set_output_delay {*}$fabric_outside -max 3000 $fabric_outputs
+set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
+
+# core reset
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+# rst_n is asynchronous at the port and reaches only u_core_reset_sync, so it keeps the bound of one core period of the functional mode
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# and no hold check, because the synchronizer resamples it
+set_false_path -hold -from [get_ports rst_n]
+
+# clk and hclk stay asynchronous in shift, and their crossings inside u_update pass through lfib_sync or carry payload that the handshake holds stable
+# so each direction keeps the bound of the functional mode
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# and no hold check
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# the same bound from hclk to clk
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# and no hold check
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

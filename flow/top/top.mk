@@ -1,0 +1,74 @@
+ifndef flow_stage
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../flow.mk)
+endif
+
+TOP_FLOW := $(FLOW_ROOT)/flow/top
+TOP_PARTITIONS := lfib_update lfib_lane
+
+# floorplan
+TOP_FLOORPLAN_SETTINGS = CHANNEL_WIDTH=12 EDGE_MARGIN=4 PARTITION_HALO=1 BAND_HEIGHT=$(BAND_HEIGHT)
+
+# power grid
+TOP_GRID_SETTINGS = STRAP_PITCH_M7=10.8 STRAP_PITCH_M8=20 STRAP_PITCH_M9=20
+
+# placement
+TOP_PLACE_SETTINGS = PLACE_DENSITY=0.55 SCAN_FIRST_CHAIN=11
+
+# scan chains by clock
+SCAN_CHAINS_lfib_top := clk clk
+
+# partition views, read at the slow corner
+top_partition_lefs = $(foreach level,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(level)/abstract/$(level).lef)
+top_partition_libs = $(foreach level,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(level)/abstract/$(level)_$(1).lib)
+
+top_environment = $(call flow_environment,lfib_top) TOP_FLOW=$(TOP_FLOW) \
+  PARTITION_LEFS="$(top_partition_lefs)" \
+  LIB_FILES_SS="$(call corner_lib_files,SS) $(call top_partition_libs,ss)" \
+  LIB_FILES_FF="$(call corner_lib_files,FF) $(call top_partition_libs,ff)" \
+  $(TOP_FLOORPLAN_SETTINGS) $(TOP_GRID_SETTINGS) $(TOP_PLACE_SETTINGS)
+
+# $(1) script, $(2) extra environment, $(3) log suffix
+top_stage = env $(top_environment) $(2) openroad -exit -no_init -threads $(FLOW_THREADS) $(1) \
+  > logs/$(basename $(notdir $(1)))$(3).log 2>&1 || { tail -40 logs/$(basename $(notdir $(1)))$(3).log; exit 1; }
+
+# yosys-slang gives each partition instance, a black box, a parameter list copied from a generate loop inside the
+# partition, which OpenSTA's Verilog reader refuses, so the list is dropped from the netlist.
+$(eval $(call flow_stage,lfib_top,1_synth,,$$(call synth_files,lfib_top) $(TOP_FLOW)/top.mk,$(SYNTH_DONT_USE),1_synth.v,\
+  $(call orfs,lfib_top) clean_synth > logs/1_synth.log 2>&1 && \
+  $(call orfs,lfib_top) $(FLOW_BUILD)/lfib_top/orfs/results/asap7/lfib_top/base/1_2_yosys.v >> logs/1_synth.log 2>&1 \
+    || { tail -40 logs/1_synth.log; exit 1; }; \
+  perl -0pe 's/\b(lfib_(?:lane|update)) \#\(.*?\n\s*\) (u_\w+)/$$$$1 $$$$2/sg' \
+    orfs/results/asap7/lfib_top/base/1_2_yosys.v > 1_synth.v && \
+  cp orfs/reports/asap7/lfib_top/base/synth_stat.txt reports/synth_stat.txt))
+
+$(eval $(call flow_stage,lfib_top,2_floorplan,1_synth,$(TOP_FLOW)/floorplan.tcl $(FLOW_SCRIPTS)/load.tcl \
+  $(FLOW_ROOT)/flow/scan/scan_swap.tcl $(FLOW_ROOT)/constraints/lfib_top.sdc \
+  $(top_partition_lefs) $(call top_partition_libs,ss),$(TOP_FLOORPLAN_SETTINGS),2_floorplan.odb,\
+  $(call top_stage,$(TOP_FLOW)/floorplan.tcl)))
+
+$(eval $(call flow_stage,lfib_top,3_pdn,2_floorplan,$(TOP_FLOW)/pdn.tcl,$(TOP_GRID_SETTINGS),3_pdn.odb,\
+  $(call top_stage,$(TOP_FLOW)/pdn.tcl)))
+
+$(eval $(call flow_stage,lfib_top,4_1_place_global,3_pdn,$(TOP_FLOW)/place_global.tcl \
+  $(FLOW_ROOT)/flow/scan/scan_stitch.tcl $(FLOW_ROOT)/constraints/lfib_top.sdc,$(TOP_PLACE_SETTINGS) $(SCAN_CHAINS_lfib_top),\
+  4_1_place_global.odb,\
+  $(call top_stage,$(TOP_FLOW)/place_global.tcl)))
+
+$(eval $(call flow_stage,lfib_top,4_2_place_detail,4_1_place_global,$(TOP_FLOW)/place_detail.tcl,,4_2_place_detail.odb,\
+  $(call top_stage,$(TOP_FLOW)/place_detail.tcl)))
+
+$(eval $(call flow_stage,lfib_top,5_timing,4_2_place_detail,$(FLOW_SCRIPTS)/timing.tcl \
+  $(FLOW_ROOT)/constraints/lfib_top.sdc $(FLOW_ROOT)/constraints/lfib_top_shift.sdc,,reports/timing_func.txt,\
+  $(call top_stage,$(FLOW_SCRIPTS)/timing.tcl,MODE=func,_func) && \
+  $(call top_stage,$(FLOW_SCRIPTS)/timing.tcl,MODE=shift,_shift)))
+
+.PHONY: flow-lfib_top
+flow-lfib_top: flow-lfib_top-5_timing
+
+# floorplan and scan targets of every level, on the placed databases
+.PHONY: check-targets
+check-targets:
+	@mkdir -p $(FLOW_BUILD)/checks
+	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+	  $(FLOW_ROOT)/scripts/check_targets.tcl > $(FLOW_BUILD)/checks/targets.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|passed' $(FLOW_BUILD)/checks/targets.log; exit $$status
