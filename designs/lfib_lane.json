@@ -44,6 +44,7 @@
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeram7_256x34.sv",
       "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "tb/lfib_tb_pkg.sv",
       "tb/lfib_tb.sv"
     ],
     "inc": [],
@@ -51,7 +52,18 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=vectors",
+      "+test=forwarding",
+      "+test=secded",
+      "+test=replace",
+      "+test=corners",
+      "+test=core_reset",
+      "+test=core_reset +seed=2",
+      "+test=fabric_reset",
+      "+test=both_resets +seed=1",
+      "+test=both_resets +seed=2",
+      "+test=staging"
     ],
     "instance": "dut.u_lane0"
   },
