@@ -324,6 +324,21 @@ def main(output):
         for fec in chosen:
             requests.append((fec, rng.choice(extremes[value]), "hash_extreme"))
 
+    # products just below a multiple of 2^16, where one unit more moves the member offset
+    by_count = collections.defaultdict(list)
+    for fec in valid_fecs:
+        by_count[descriptors[fec].count_minus_one + 1].append(fec)
+    boundary = {}
+    for count in sorted(by_count):
+        step = count & -count
+        for below in (1, 2, 3):
+            hash16 = ((-below * step) // step * pow(count // step, -1, 1 << 16)) % (1 << 16) if count > 1 else (1 << 16) - below
+            boundary.setdefault(hash16, []).append(count)
+    boundary_keys = keys_for_hashes(sorted(boundary), 1)
+    for hash16 in sorted(boundary):
+        for count in boundary[hash16]:
+            requests.append((rng.choice(by_count[count]), boundary_keys[hash16][0], "product_boundary"))
+
     # random traffic
     assert len(requests) < REQUEST_COUNT
     while len(requests) < REQUEST_COUNT:
