@@ -73,11 +73,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # clk and hclk are asynchronous, and their crossings inside u_update pass through lfib_sync or carry payload that the handshake holds stable
-# so each direction keeps a bound of one core period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# and no hold check
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-# the same bound from hclk to clk
+# so the direction that the partition views show, hclk to clk, keeps a bound of one core period
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # and no hold check
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

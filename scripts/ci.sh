@@ -28,12 +28,14 @@ step() {
 
 # reference model
 step model python3 model/test_model.py
-step vectors bash -c 'python3 model/gen_vectors.py --out build/ci/cases && diff -r -q -x README.rst build/ci/cases tests/cases'
+step vectors bash -c 'python3 model/gen_vectors.py build/ci/cases && diff -r -q -x README.rst build/ci/cases tests/cases'
 
 # flow in the background while the benches run
-( make --no-print-directory ci-flow > build/ci/flow_lane.log 2>&1; echo $? > build/ci/flow_lane.rc ) &
+# the top reads the partitions' abstracts from their floorplans
+( make --no-print-directory ci-flow > build/ci/flow_lane.log 2>&1 && \
+  make --no-print-directory FLOW_THREADS=2 flow-lfib_lane-abstract_floorplan >> build/ci/flow_lane.log 2>&1; echo $? > build/ci/flow_lane.rc ) &
 flow_lane=$!
-( make --no-print-directory FLOW_THREADS=4 flow-lfib_update-1_synth > build/ci/flow_update.log 2>&1; echo $? > build/ci/flow_update.rc ) &
+( make --no-print-directory FLOW_THREADS=4 flow-lfib_update-abstract_floorplan > build/ci/flow_update.log 2>&1; echo $? > build/ci/flow_update.rc ) &
 flow_update=$!
 ( make --no-print-directory FLOW_THREADS=2 flow-lfib_top-1_synth > build/ci/flow_top.log 2>&1; echo $? > build/ci/flow_top.rc ) &
 flow_top=$!

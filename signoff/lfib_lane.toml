@@ -31,3 +31,58 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the RTL ties scan_out low"
+
+# port budgets, derived in the specification's floorplan section
+[[timing.port]]
+name = ["req_valid", "req_fec*", "req_key*", "req_tag*"]
+modes = ["func"]
+input_ns = [0.0, 0.43]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["req_ready", "res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.53]
+load_ff = 3.0
+
+[[timing.port]]
+name = ["rst_n", "bc_valid", "bc_table*", "bc_addr*", "bc_data*"]
+input_ns = [0.02, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["bc_credit"]
+output_ns = [0.0, 0.2]
+load_ff = 2.0
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.53]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.53]
+load_ff = 3.0
+
+[[timing.port]]
+name = ["req_valid", "req_fec*", "req_key*", "req_tag*", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 3.03]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["req_ready", "res_*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.03]
+load_ff = 3.0
+
+[[timing.port]]
+name = ["scan_en"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"

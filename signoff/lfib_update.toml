@@ -31,3 +31,63 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the RTL ties scan_out low"
+
+# port budgets, derived in the specification's floorplan section
+[[timing.port]]
+name = ["ahb_sel", "ahb_addr*", "ahb_trans*", "ahb_write", "ahb_size*", "ahb_burst*", "ahb_prot*", "ahb_wdata*", "ahb_ready", "hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.03]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ahb_readyout", "ahb_resp", "ahb_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 1.03]
+load_ff = 3.0
+
+[[timing.port]]
+name = ["ahb_sel", "ahb_addr*", "ahb_trans*", "ahb_write", "ahb_size*", "ahb_burst*", "ahb_prot*", "ahb_wdata*", "ahb_ready", "hresetn", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 3.03]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ahb_readyout", "ahb_resp", "ahb_rdata*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.03]
+load_ff = 3.0
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.02, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["bc_credit*"]
+input_ns = [0.02, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["bc_valid", "bc_table*", "bc_addr*", "bc_data*"]
+output_ns = [0.0, 0.2]
+load_ff = 2.0
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.53]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.53]
+load_ff = 3.0
+
+[[timing.port]]
+name = ["scan_en", "hclk"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
