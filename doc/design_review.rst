@@ -2,12 +2,11 @@
 Kowloon-LFIB Design Review
 ===========================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each row below is a fault that was shown with a
-concrete case, together with its fix in Kowloon-LFIB Specification and the
-testbench run or check that covers it. Rows C1 to C3 come from a second
-review of the revised command port. Bench runs are named as in
-``make bench`` (``test=NAME``).
+Each row below is a fault that a concrete case showed in the plan, with its
+fix in the Kowloon-LFIB Specification and the testbench run or check that
+covers it. Rows C1 to C3 are cases found later in the revised command port
+and member staging. Bench runs are named as in ``make bench``
+(``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +76,7 @@ review of the revised command port. Bench runs are named as in
      - hresetn changed the command registers while the clk half captured them, and a torn address and data pair was written with valid ECC.
      - high
      - The hclk command payload has no reset and loads only with a new request. hresetn clears only request and state, and the hclk half starts no request until the clk half has been in reset.
-     - ``fabric_reset`` (hresetn in each hclk cycle of a read and a write), ``both_resets``
+     - ``fabric_reset`` (hresetn in each hclk cycle of a read and a write), ``both_resets``. RTL simulation shows only whole words, so the torn capture itself is excluded by structure (payload flops without reset, sampled only behind a synchronized request) and not by a failing test.
    * - C3
      - A member high write committed with the staged low word of another entry.
      - medium

@@ -230,6 +230,11 @@ in three different cycles. At full load a descriptor or member write retires
 as soon as a lookup reads another bank, which for spread traffic is three
 cycles in four. A range write at full load always needs a bubble.
 
+The refusal follows the write by a fixed time. A write that the lane samples
+at edge W into an empty buffer, with every lookup reading its bank and no
+grant in the previous 15 cycles, holds ``req_ready`` low in the cycle after
+edge W + 9, so no request is accepted at edge W + 10.
+
 Credits
 -------
 

@@ -7,6 +7,7 @@ module lfib_tb;
   localparam int LATENCY = 12;
   localparam int LATENCY_BOUND = 15;
   localparam int REFUSAL_SPACING = 16;
+  localparam int HEAD_WAIT = 8;
   localparam int VISIBLE_MARGIN = 5;
   localparam int TRANSFER_BOUND = 128;
   localparam int TRANSFER_TIMEOUT = 6000;
@@ -429,6 +430,7 @@ module lfib_tb;
   int  floor_version [4][3];
   int  traffic_percent [4];
   bit  consistent_check = 1'b0;
+  bit  traffic_held = 1'b0;
   int  fec_pool [$];
   bit  accepted_previous [4];
   logic [15:0] next_tag [4];
@@ -467,6 +469,21 @@ module lfib_tb;
     for (int i = 0; i < 10; i++)
       key[32*i +: 32] = $urandom;
     return key;
+  endfunction
+
+  // requests with a chosen fec and key, issued ahead of random traffic
+  typedef struct {
+    logic [9:0]   fec;
+    logic [319:0] key;
+  } directed_t;
+
+  directed_t directed [4][$];
+
+  function automatic void direct(int lane, int fec, logic [319:0] key);
+    directed_t request;
+    request.fec = 10'(fec);
+    request.key = key;
+    directed[lane].push_back(request);
   endfunction
 
   function automatic logic [9:0] random_fec();
@@ -587,6 +604,9 @@ module lfib_tb;
   lookup_result_t probe_new;
   longint probe_last_old [4];
   longint probe_first_new [4];
+  longint probe_refusal [4];
+  int     probe_refusals [4];
+  int     probe_wait = -1;
 
   function automatic void probe_note(int lane, longint accept_edge, lookup_result_t seen);
     if (seen == probe_old) begin
@@ -619,7 +639,14 @@ module lfib_tb;
             req_tag[k] = vector_queue[k][0].tag;
             req_key[k] = vector_keys[k][0];
           end
-        end else if (traffic_percent[k] > 0 && $urandom_range(99) < traffic_percent[k]) begin
+        end else if (directed[k].size() > 0) begin
+          directed_t request;
+          request = directed[k].pop_front();
+          req_valid[k] = 1'b1;
+          req_fec[k] = request.fec;
+          req_key[k] = request.key;
+          req_tag[k] = next_tag[k];
+        end else if (!traffic_held && traffic_percent[k] > 0 && $urandom_range(99) < traffic_percent[k]) begin
           req_valid[k] = 1'b1;
           req_fec[k] = random_fec();
           req_key[k] = random_key();
@@ -665,6 +692,11 @@ module lfib_tb;
       if (rule_active[k]) begin
         if (ready !== 1'b1) begin
           refusals[k]++;
+          if (probe_fec >= 0) begin
+            if (probe_refusals[k] == 0)
+              probe_refusal[k] = next_edge;
+            probe_refusals[k]++;
+          end
           if (next_edge - last_refusal[k] < REFUSAL_SPACING)
             fail($sformatf("lane %0d refused at edges %0d and %0d, closer than %0d cycles",
                            k, last_refusal[k], next_edge, REFUSAL_SPACING));
@@ -1635,6 +1667,7 @@ module lfib_tb;
     for (int k = 0; k < 4; k++) begin
       probe_last_old[k] = -1;
       probe_first_new[k] = NEVER;
+      probe_refusals[k] = 0;
     end
     probe_fec = 40;
     wait_clk(30);
@@ -1659,6 +1692,42 @@ module lfib_tb;
       fail($sformatf("%s probe: lanes did not see the write one cycle apart (old until %0d %0d %0d %0d, new from %0d %0d %0d %0d)",
                      name, probe_last_old[0], probe_last_old[1], probe_last_old[2], probe_last_old[3],
                      probe_first_new[0], probe_first_new[1], probe_first_new[2], probe_first_new[3]));
+    probe_bubble(name, table_id);
+  endtask
+
+  // every lookup reads the bank of the write, so the head waits for a bubble in each lane
+  task automatic probe_bubble(string name, int table_id);
+    int read_offset;
+    read_offset = (table_id == DESCRIPTOR) ? 0 : (table_id == MEMBER) ? 4 : 7;
+    for (int k = 0; k < 4; k++) begin
+      longint sampled;
+      int wait_cycles;
+
+      // the first lookup that reads the new word pins the edge at which the lane took the write
+      sampled = probe_first_new[k] + read_offset;
+      if (probe_first_new[k] != probe_last_old[k] + 1)
+        fail($sformatf("%s probe, lane %0d: old results until %0d, new from %0d, expected adjacent edges",
+                       name, k, probe_last_old[k], probe_first_new[k]));
+      if (probe_refusals[k] != 1) begin
+        fail($sformatf("%s probe, lane %0d: %0d refusals for one write, expected 1", name, k, probe_refusals[k]));
+        continue;
+      end
+      wait_cycles = int'(probe_refusal[k] - sampled);
+      $display("%s probe, lane %0d: write taken at edge %0d, refused at edge %0d (%0d cycles)",
+               name, k, sampled, probe_refusal[k], wait_cycles);
+      // waited 8 cycles at edge W + 8, asks in the next cycle, and req_ready falls at a flop after that
+      if (wait_cycles < HEAD_WAIT + 2)
+        fail($sformatf("%s probe, lane %0d: refused %0d cycles after the write was taken, before its head had waited %0d",
+                       name, k, wait_cycles, HEAD_WAIT));
+      if (probe_refusal[k] != probe_refusal[0] + k)
+        fail($sformatf("%s probe: lane %0d refused at edge %0d, lane 0 at %0d, expected %0d cycles apart",
+                       name, k, probe_refusal[k], probe_refusal[0], k));
+      if (probe_wait < 0)
+        probe_wait = wait_cycles;
+      else if (wait_cycles != probe_wait)
+        fail($sformatf("%s probe, lane %0d: refusal %0d cycles after the write was taken, %0d in the first probe",
+                       name, k, wait_cycles, probe_wait));
+    end
   endtask
 
   function automatic lookup_result_t passing(int swap_label);
@@ -1783,14 +1852,34 @@ module lfib_tb;
     return mask;
   endfunction
 
-  task automatic plant(int table_id, int entry, logic [56:0] data, int where, int errors);
+  function automatic void post_planted(int table_id, int entry, logic [56:0] data, int where, int errors);
     logic [63:0] mask;
     mask = error_mask(table_id, errors);
     void'(post_write(INJECT_MASK_LOW, mask[31:0]));
     void'(post_write(INJECT_MASK_HIGH, mask[63:32]));
     void'(post_write(INJECT_CONTROL, 32'(where)));
     post_entry(table_id, entry, data);
+  endfunction
+
+  task automatic plant(int table_id, int entry, logic [56:0] data, int where, int errors);
+    post_planted(table_id, entry, data, where, errors);
     ahb_drain();
+  endtask
+
+  task automatic directed_drain();
+    while (directed[0].size() + directed[1].size() + directed[2].size() + directed[3].size() > 0)
+      wait_clk(1);
+    wait_clk(LATENCY_BOUND + 2);
+  endtask
+
+  // each lane looks up every fec from first to last once, starting at its own point
+  task automatic sweep_paths(int first, int last);
+    int count;
+    count = last - first + 1;
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < count; i++)
+        direct(k, first + (i + 17 * k) % count, random_key());
+    directed_drain();
   endtask
 
   // one lookup path per planted word: fec 600 + i -> member 700 + i -> next hop 200 + i
@@ -1889,9 +1978,15 @@ module lfib_tb;
       return;
     end
 
+    // the whole walk enters the model at once, which would leave a lookup in flight
+    // across it with every order of the walk's writes to try, so none is in flight
+    traffic_held = 1'b1;
+    wait_clk(LATENCY_BOUND + 2);
     last_table = -1;
     last_address = -1;
     corrected = scrub_settle(started, uncorrectable, last_table, last_address);
+    wait_clk(VISIBLE_MARGIN + 1);
+    traffic_held = 1'b0;
     read_register(SCRUB_PASSES, passes);
     read_register(CORRECTED_COUNT, corrected_read);
     read_register(UNCORRECTABLE_COUNT, uncorrectable_read);
@@ -1964,6 +2059,112 @@ module lfib_tb;
     read_register(UNCORRECTABLE_COUNT, data);
     read_register(LAST_UNCORRECTABLE, data);
     read_register(SCRUB_PASSES, data);
+
+    scrub_under_load();
+  endtask
+
+  // one path per range word: fec h -> member 768 + h -> next hop h. Words from
+  // PLANTED_HOPS up carry a single error in the lanes alone, which only scrub repairs.
+  localparam int PLANTED_HOPS = 64;
+  localparam int PATH_MEMBERS = 768;
+  bit rotating = 1'b0;
+
+  task automatic program_paths();
+    for (int h = 0; h < 256; h++) begin
+      range_plan[h] = range_data(1'b1, (h << 12) + $urandom_range(255), 8);
+      if (h >= PLANTED_HOPS)
+        post_planted(RANGE, h, range_plan[h], 2, 1);
+      else
+        post_entry(RANGE, h, range_plan[h]);
+      while (ahb_queue.size() > 8)
+        @(negedge hclk);
+    end
+    for (int h = 0; h < 256; h++) begin
+      int label;
+      int flags;
+      label = int'(range_plan[h][20:1]) + $urandom_range(255);
+      flags = $urandom_range(255);
+      if (flags[0])
+        post_entry(MEMBER, PATH_MEMBERS + h, member_data(1'b1, $urandom_range(20'hFFFFF), label, h, flags));
+      else
+        post_entry(MEMBER, PATH_MEMBERS + h, member_data(1'b1, label, $urandom_range(20'hFFFFF), h, flags));
+      post_entry(DESCRIPTOR, h, descriptor_data(1'b1, PATH_MEMBERS + h, 0));
+      while (ahb_queue.size() > 8)
+        @(negedge hclk);
+    end
+    ahb_drain();
+  endtask
+
+  task automatic replant_ranges();
+    for (int h = PLANTED_HOPS; h < 256; h++) begin
+      post_planted(RANGE, h, range_plan[h], 2, 1);
+      while (ahb_queue.size() > 8)
+        @(negedge hclk);
+    end
+    ahb_drain();
+  endtask
+
+  // one lane at full load and the others idle, so that only its credits hold the update back
+  task automatic rotate_load(int period);
+    int loaded;
+    loaded = 3;
+    while (rotating) begin
+      for (int k = 0; k < 4; k++)
+        traffic_percent[k] = (k == loaded) ? 100 : 0;
+      wait_clk(period);
+      loaded = (loaded + 1) % 4;
+    end
+  endtask
+
+  // range words retire at full load only in bubbles, one in 16 cycles, while
+  // scrub at interval 0 sends one about every 8, so the buffers fill and the
+  // credits alone keep them from overflowing
+  task automatic scrub_under_load();
+    int outcome;
+    logic [56:0] data;
+    int refused_before [4];
+
+    set_traffic(0);
+    core_reset(16, 0.47);
+    wait_clear_done();
+    program_paths();
+    wait_clk(40);
+    fec_pool.delete();
+    for (int f = 0; f < PLANTED_HOPS; f++)
+      fec_pool.push_back(f);
+
+    // the planted words are corrected by every lookup until scrub passes
+    sweep_paths(0, 255);
+
+    // all four lanes at full load
+    set_traffic(100);
+    wait_clk(LATENCY_BOUND + 2);
+    for (int k = 0; k < 4; k++)
+      refused_before[k] = refusals[k];
+    scrub_pass(0);
+
+    // up to 16 range words may still be buffered when the traffic pauses at the end of the pass
+    for (int k = 0; k < 4; k++)
+      if (refusals[k] - refused_before[k] < 256 - 16)
+        fail($sformatf("lane %0d refused %0d requests during a scrub pass at full load, expected one for nearly every range word",
+                       k, refusals[k] - refused_before[k]));
+    sweep_paths(PLANTED_HOPS, 255);
+    for (int h = PLANTED_HOPS; h < 256; h++)
+      read_entry(RANGE, h, outcome, data);
+
+    // one lane at a time at full load
+    set_traffic(0);
+    replant_ranges();
+    wait_clk(40);
+    sweep_paths(PLANTED_HOPS, 255);
+    rotating = 1'b1;
+    fork
+      rotate_load(512);
+    join_none
+    scrub_pass(0);
+    rotating = 1'b0;
+    wait_clk(520);
+    sweep_paths(PLANTED_HOPS, 255);
   endtask
 
   // make-before-break group replacement and next-hop retirement under full load
@@ -2124,6 +2325,83 @@ module lfib_tb;
     consistent_check = 1'b0;
   endtask
 
+  // keys for chosen hash values. The hash is affine in the key bits, and bytes 0
+  // and 39 together reach every value, while two neighbouring bytes do not.
+  logic [15:0]  hash_bytes [65536];
+  logic [319:0] hash_base_key;
+
+  function automatic void build_hash_keys();
+    logic [15:0] base;
+    logic [15:0] first [256];
+    logic [15:0] last [256];
+    hash_base_key = random_key();
+    base = hash16(hash_base_key);
+    for (int b = 0; b < 256; b++) begin
+      logic [319:0] key;
+      key = hash_base_key;
+      key[7:0] = key[7:0] ^ 8'(b);
+      first[b] = hash16(key) ^ base;
+      key = hash_base_key;
+      key[319:312] = key[319:312] ^ 8'(b);
+      last[b] = hash16(key) ^ base;
+    end
+    for (int b0 = 0; b0 < 256; b0++)
+      for (int b1 = 0; b1 < 256; b1++)
+        hash_bytes[base ^ first[b0] ^ last[b1]] = {8'(b1), 8'(b0)};
+  endfunction
+
+  function automatic logic [319:0] key_for_hash(logic [15:0] hash);
+    logic [319:0] key;
+    key = hash_base_key;
+    key[7:0] = key[7:0] ^ hash_bytes[hash][7:0];
+    key[319:312] = key[319:312] ^ hash_bytes[hash][15:8];
+    if (hash16(key) != hash)
+      fail($sformatf("bench key for hash %04h hashes to %04h", hash, hash16(key)));
+    return key;
+  endfunction
+
+  // for every count, the hashes whose product with it lies just below and just above a multiple of 2^16
+  task automatic index_boundaries();
+    range_plan[41] = range_data(1'b1, 20'h0A000, 8);
+    post_entry(RANGE, 41, range_plan[41]);
+    for (int m = 0; m < 64; m++)
+      post_entry(MEMBER, 512 + m, member_data(1'b1, 20'h0A000 + m, 20'h0B000 + m, 41, 0));
+    for (int count = 1; count <= 64; count++)
+      post_entry(DESCRIPTOR, 199 + count, descriptor_data(1'b1, 512, count - 1));
+    ahb_drain();
+    wait_clk(40);
+
+    build_hash_keys();
+    for (int count = 1; count <= 64; count++) begin
+      int below;
+      int above;
+      int below_rest;
+      int above_rest;
+      below = 0;
+      above = -1;
+      below_rest = -1;
+      above_rest = 65536;
+      for (int hash = 0; hash < 65536; hash++) begin
+        int product;
+        product = hash * count;
+        if (product % 65536 > below_rest) begin
+          below_rest = product % 65536;
+          below = hash;
+        end
+        if (product >= 65536 && product % 65536 < above_rest) begin
+          above_rest = product % 65536;
+          above = hash;
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        direct(k, 199 + count, key_for_hash(16'(below)));
+        if (above >= 0)
+          direct(k, 199 + count, key_for_hash(16'(above)));
+      end
+    end
+    directed_drain();
+  endtask
+
   task automatic test_corners();
     int outcome;
     logic [31:0] status;
@@ -2237,6 +2515,7 @@ module lfib_tb;
       ahb_drain();
     end
     wait_clk(800);
+    index_boundaries();
 
     // a single error in the lane copies alone: lookups correct it, read-back stays clean
     fec_pool.delete();
