@@ -1,0 +1,94 @@
+====
+Runs
+====
+
+Every run that decided something, in order. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates, 30 ps setup and 8 ps hold
+uncertainty, 10% on the SRAMs, and the stage's own parasitics (placement
+estimates before routing). Hold before the clock tree is with ideal clocks.
+Figures that rest on the typical-only SRAM views are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 22 12 9 9 8 8 6 20
+
+   * - Run
+     - Level
+     - What changed
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - lfib_lane
+     - first synthesis, write buffer 8 entries
+     - detailed placement
+     - +164.1
+     - 0
+     - -7.9
+     - not run
+     - not run
+     - 8,156 cells, 69.6 x 173.1 um, 53.9%
+   * - r02
+     - lfib_lane
+     - write buffer 16 entries
+     - detailed placement
+     - +53.9 (shift +6653)
+     - 0
+     - +18.4
+     - not run
+     - not run
+     - 10,815 cells, 74.3 x 173.1 um, 53.8%
+   * - r03
+     - lfib_update
+     - first synthesis
+     - detailed placement
+     - -78.4 (shift -2078.4)
+     - -78.4
+     - +41.1
+     - not run
+     - not run
+     - 5,827 cells, 63.5 x 173.1 um, 53.8%
+   * - r04
+     - lfib_top
+     - first synthesis, partitions as placed abstracts
+     - detailed placement
+     - -44.7 (shift -2044.7)
+     - -44.7
+     - +41.8
+     - not run
+     - not run
+     - 2,956 own cells, 416.8 x 181.2 um
+   * - r05
+     - lfib_update
+     - hresetn registered in hclk before its synchronizer
+     - detailed placement
+     - +157.0 (shift +774.5)
+     - 0
+     - +41.0
+     - not run
+     - not run
+     - 63.5 x 173.1 um, 53.8%
+   * - m01
+     - lfib_top
+     - first mutant draw on the passing bench
+     - sign-off mutants
+     - 26 of 30 and 17 of 20 caught
+     -
+     -
+     -
+     -
+     - survivors 23, 25, 26, 29, 92, 101, 107
+   * - m02
+     - lfib_top
+     - bench tests for survivors 23, 29, 92, 107
+     - sign-off mutants
+     - 28 of 30 and 19 of 20 caught
+     -
+     -
+     -
+     -
+     - survivors 25, 26, 101
