@@ -72,8 +72,4 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # and no hold check, because the synchronizer resamples it
 set_false_path -hold -from [get_ports rst_n]
 
-# clk and hclk are asynchronous, and their crossings inside u_update pass through lfib_sync or carry payload that the handshake holds stable
-# so the direction that the partition views show, hclk to clk, keeps a bound of one core period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# and no hold check
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# clk and hclk meet only inside u_update, whose own constraints bound those crossings, so the top needs no exception between them

@@ -38,3 +38,17 @@ All twelve bench runs pass after the change.
      - +157.0
      - +774.5
      - +41.0
+   * - r04
+     - lfib_top
+     - -44.7
+     - -2044.7
+     - +41.8
+   * - r06
+     - lfib_top
+     - +110.1
+     - +904.6
+     - +41.8
+
+With the new view of ``u_update`` the top shows no path between ``hclk``
+and ``clk`` at all, so its remaining crossing exception matched nothing
+(early sign-off, exceptions) and was removed.

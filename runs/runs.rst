@@ -72,6 +72,16 @@ Figures that rest on the typical-only SRAM views are estimates.
      - not run
      - not run
      - 63.5 x 173.1 um, 53.8%
+   * - r06
+     - lfib_top
+     - update view after the hresetn register
+     - detailed placement
+     - +110.1 (shift +904.6)
+     - 0
+     - +41.8
+     - not run
+     - not run
+     - 416.8 x 181.2 um
    * - m01
      - lfib_top
      - first mutant draw on the passing bench
