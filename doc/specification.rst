@@ -26,9 +26,11 @@ update partition  ``lfib_update``  ``u_update``                18,000           
 
 The planned 10,000 cells for the top are a ceiling. Its content is counted
 under Floorplan, and the top must not be padded to reach the plan. The
-write-buffer depth (``WRITE_BUFFER_DEPTH`` in ``lfib_pkg``, 8, accepted 4 to
-16) changes the lane size more than any other choice. No instance overrides
-a parameter.
+write-buffer depth (``WRITE_BUFFER_DEPTH`` in ``lfib_pkg``, planned 8,
+accepted 4 to 16) changes the lane size more than any other choice. It is
+16, because the lane synthesized to 8,156 cells at 8 entries and to 10,815
+at 16 (runs r01 and r02), and 16 comes nearest the planned 20,000. No
+instance overrides a parameter.
 
 ========  ==================  ===================  ==========================================================
 Clock     Period in ``func``  Period in ``shift``  Logic
@@ -246,8 +248,8 @@ are above zero, so no lane buffer can overflow.
 The credit round trip to lane 3, the farthest lane, is about 8 cycles when
 the bank is free. It is made of the four broadcast stages, the sample at the
 lane, the retirement with the lane's credit flop, the broadcast stage's
-credit flop and the sample in the update partition. A depth of 8 therefore
-lets the update broadcast in each cycle while banks are free. The depth
+credit flop and the sample in the update partition. A depth of 8 would already
+let the update broadcast in each cycle while banks are free. The depth
 only sets how far the update can run ahead of retirements. The AHB port and
 the scrub issue far less than one write per cycle, so any depth from 4 to 16
 gives the same sustained update rate.
@@ -538,7 +540,9 @@ first write arrives about 16 cycles after lane k's clear has ended.
 Floorplan
 =========
 
-The die is a rectangle of about 480 x 190 um (2.5:1). The partitions stand
+The die is a rectangle of 416.8 x 181.2 um (run r06), 2.3:1 against the
+planned 2.5:1, because the SRAM columns fix the height and 54% utilization
+fixes the widths (see Partition outlines). The partitions stand
 in one row, each the full height of the core, with ``u_update`` at the west
 end and ``u_lane0`` to ``u_lane3`` following in pipe order. Channels between
 partitions are 12 um wide, the limit for plain top channels. Requests enter
@@ -550,7 +554,7 @@ edge and leaves on the east.
 ===============================  ============================  ============================================================
 Top unit                         Place                         Function
 ===============================  ============================  ============================================================
-``u_core_reset_sync``            channel east of ``u_update``  two-flop ``rst_n`` synchronizer
+``u_core_reset_sync``            west margin, at ``u_update``  two-flop ``rst_n`` synchronizer
 ``u_header_stage_a``             channel west of ``u_lane0``   first 576-bit header stage
 ``u_header_stage_b``             channel west of ``u_lane3``   second 576-bit header stage
 ``u_broadcast_stage0`` to ``3``  channel west of each lane     one register stage of the broadcast bus and the reset, and one of the lane's credit return
@@ -567,27 +571,32 @@ area at 54% starting utilization::
 
    A = (A_cells + A_macros) / 0.54        W = A / H
 
-The height H is set by a column of four macros. Four macros of 42.0 um and
-three gaps of 1.08 um (four placement rows) make 171.2 um, rounded to
-172 um. Until synthesis measures it, the cell area is the cell estimate
-times 0.15 um² per cell, an average for a register-heavy ASAP7 netlist. The
-macro area is 4 x 8.36 x 42.0 + 4 x 16.72 x 42.0 + 8.93 x 42.0 um²
-(``fakeram7_256x32``, ``fakeram_256x64`` and ``fakeram7_256x34``).
+The height H is set by a column of four macros of 42.0 um with gaps of
+0.24 um, which keep the macros' M4 supply stripes on their 0.384 um pitch.
+The core is 168.75 um tall and the partition 173.07 um with its margins.
+The macro area is 4 x 8.36 x 42.0 + 4 x 16.72 x 42.0 + 8.93 x 42.0 um²
+(``fakeram7_256x32``, ``fakeram_256x64`` and ``fakeram7_256x34``). The plan
+estimated 0.15 um² per cell and 20,000 and 18,000 cells. The synthesized
+areas replace those estimates.
 
-===================  =========================  =========================
-Item                 Lane                       Update partition
-===================  =========================  =========================
-macros               4,589 um²                  4,589 um²
-cells                20,000 x 0.15 = 3,000 um²  18,000 x 0.15 = 2,700 um²
-outline area at 54%  14,053 um²                 13,497 um²
-outline (estimate)   82 x 172 um                79 x 172 um
-===================  =========================  =========================
+===================  =======================  =======================
+Item                 Lane (r02)               Update partition (r05)
+===================  =======================  =======================
+macros               4,589 um²                4,589 um²
+synthesized cells    10,815, 1,717 um²        5,831, 738 um²
+taps                 53 um²                   51 um²
+outline              74.30 x 173.07 um        63.50 x 173.07 um
+utilization          53.8%                    53.8%
+===================  =======================  =======================
 
-The die width is a west margin of 12 um, the update partition, four
-channels and four lanes, and an east margin of 12 um, which makes
-12 + 79 + 4 x (12 + 82) + 12 = 479 um, rounded to 480 um. The height is
-172 um plus margins of 9 um on the north and south edges for the pins, their
-escape and the top's power ring, which makes 190 um.
+The die width is a west margin of 4.0 um, the update partition, four
+channels and four lanes, and an east margin of 4.0 um, which makes
+4.0 + 63.5 + 4 x (12 + 74.3) + 4.0 = 416.8 um. The height is 173.1 um plus
+margins of 4.0 um on the north and south edges, which makes 181.2 um. A
+ratio of 2.5:1 would need 453 um of width at this height, 36 um more than
+54% utilization gives, and the channels may not be wider than 12 um, so the
+ratio stays at 2.3:1. These sizes rest on the abstract SRAM views and are
+estimates until the layout is final.
 
 Lane and update partition plan
 ------------------------------
