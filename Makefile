@@ -5,14 +5,17 @@ include mk/bench.mk
 include mk/model.mk
 include flow/flow.mk
 include flow/top/top.mk
+include mk/checks.mk
 
-LEVELS := lfib_lane lfib_update lfib_top
+.PHONY: all test ci signoff
 
-.PHONY: all test ci lock design-checks early
-
-all: flow top-place
+all: flow flow-lfib_top
 
 # what CI runs on every landing
 test: ci
 ci:
 	bash scripts/ci.sh
+
+# every level from a clean checkout to GDS, then sign-off and the own checks; hours, outside CI
+signoff:
+	bash scripts/signoff_all.sh
