@@ -41,7 +41,7 @@ flow_update=$!
 flow_top=$!
 
 # sign-off function checks
-step signoff_top signoff run signoff/lfib_top.toml -j 4 --only lock,design,bench,mutants --out build/ci/signoff_top
+step signoff_top signoff run signoff/lfib_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 step signoff_lane signoff run signoff/lfib_lane.toml -j 4 --only lock,design,bench --out build/ci/signoff_lane
 step signoff_update signoff run signoff/lfib_update.toml -j 4 --only lock,design,bench --out build/ci/signoff_update
 

@@ -14,6 +14,12 @@ TOP_GRID_SETTINGS = STRAP_PITCH_M7=10.8 STRAP_PITCH_M8=20 STRAP_PITCH_M9=20
 # placement
 TOP_PLACE_SETTINGS = PLACE_DENSITY=0.55 SCAN_FIRST_CHAIN=11
 
+# clock tree
+TOP_CTS_SETTINGS = CLOCK_LEAD=12
+
+# routing
+TOP_ROUTE_SETTINGS = ROUTE_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_ITERATIONS=64
+
 # scan chains by clock
 SCAN_CHAINS_lfib_top := clk clk
 
@@ -21,15 +27,30 @@ SCAN_CHAINS_lfib_top := clk clk
 top_partition_lefs = $(foreach level,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(level)/abstract/$(level).lef)
 top_partition_libs = $(foreach level,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(level)/abstract/$(level)_$(1).lib)
 
+# partitions' routed layouts, and the streams that the top's GDS is merged from
+top_partition_gds = $(foreach level,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(level)/6_final.gds)
+top_gds_files = $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(top_partition_gds)
+
 top_environment = $(call flow_environment,lfib_top) TOP_FLOW=$(TOP_FLOW) \
   PARTITION_LEFS="$(top_partition_lefs)" \
   LIB_FILES_SS="$(call corner_lib_files,SS) $(call top_partition_libs,ss)" \
+  LIB_FILES_TT="$(call corner_lib_files,TT) $(call top_partition_libs,tt)" \
   LIB_FILES_FF="$(call corner_lib_files,FF) $(call top_partition_libs,ff)" \
-  $(TOP_FLOORPLAN_SETTINGS) $(TOP_GRID_SETTINGS) $(TOP_PLACE_SETTINGS)
+  $(TOP_FLOORPLAN_SETTINGS) $(TOP_GRID_SETTINGS) $(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS)
 
 # $(1) script, $(2) extra environment, $(3) log suffix
 top_stage = env $(top_environment) $(2) openroad -exit -no_init -threads $(FLOW_THREADS) $(1) \
   > logs/$(basename $(notdir $(1)))$(3).log 2>&1 || { tail -40 logs/$(basename $(notdir $(1)))$(3).log; exit 1; }
+
+# The layer map's LEF paths count from the DEF's folder, so the tech file is written there. The SRAMs inside the
+# partitions have no layout of their own.
+top_stream = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output klayout.lyt \
+    --lef-files $(TECH_LEF_FILE) $(CELL_LEF_FILES) $(SRAM_LEF_FILES) $(top_partition_lefs) --reference-dir . && \
+  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=lfib_top -rd in_def=6_final.def -rd in_files="$(top_gds_files)" \
+    -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=6_final.gds \
+    -r $(FLOW_HOME)/util/def2stream.py > logs/stream.log 2>&1 || { tail -40 logs/stream.log; exit 1; }
+top_picture = $(PYTHON_EXE) $(TOP_FLOW)/layout_picture.py 6_final.gds $(KIT)/KLayout/asap7.lyp reports/layout.png \
+  > logs/layout_picture.log 2>&1 || { tail -20 logs/layout_picture.log; exit 1; }
 
 # yosys-slang gives each partition instance, a black box, a parameter list copied from a generate loop inside the
 # partition, which OpenSTA's Verilog reader refuses, so the list is dropped from the netlist.
@@ -62,8 +83,27 @@ $(eval $(call flow_stage,lfib_top,5_timing,4_2_place_detail,$(FLOW_SCRIPTS)/timi
   $(call top_stage,$(FLOW_SCRIPTS)/timing.tcl,MODE=func,_func) && \
   $(call top_stage,$(FLOW_SCRIPTS)/timing.tcl,MODE=shift,_shift)))
 
+$(eval $(call flow_stage,lfib_top,5_1_cts,4_2_place_detail,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl \
+  $(FLOW_ROOT)/constraints/lfib_top.sdc $(call top_partition_libs,ss) $(call top_partition_libs,ff),$(TOP_CTS_SETTINGS),5_1_cts.odb,\
+  $(call top_stage,$(TOP_FLOW)/cts.tcl)))
+
+$(eval $(call flow_stage,lfib_top,5_2_global_route,5_1_cts,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/corners.tcl,$(TOP_ROUTE_SETTINGS),\
+  5_2_global_route.odb,\
+  $(call top_stage,$(TOP_FLOW)/global_route.tcl)))
+
+$(eval $(call flow_stage,lfib_top,5_3_detail_route,5_2_global_route,$(TOP_FLOW)/detail_route.tcl,$(TOP_ROUTE_SETTINGS),\
+  5_3_detail_route.odb,\
+  $(call top_stage,$(TOP_FLOW)/detail_route.tcl)))
+
+$(eval $(call flow_stage,lfib_top,5_4_fill,5_3_detail_route,$(TOP_FLOW)/fill.tcl,,5_4_fill.odb,\
+  $(call top_stage,$(TOP_FLOW)/fill.tcl)))
+
+$(eval $(call flow_stage,lfib_top,6_final,5_4_fill,$(TOP_FLOW)/final.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/layout_picture.py \
+  $(call top_partition_gds),,6_final.gds,\
+  $(call top_stage,$(TOP_FLOW)/final.tcl) && $(top_stream) && $(top_picture)))
+
 .PHONY: flow-lfib_top
-flow-lfib_top: flow-lfib_top-5_timing
+flow-lfib_top: flow-lfib_top-5_timing flow-lfib_top-6_final
 
 # floorplan and scan targets of every level, on the placed databases
 .PHONY: check-targets
@@ -72,3 +112,26 @@ check-targets:
 	@env FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
 	  $(FLOW_ROOT)/scripts/check_targets.tcl > $(FLOW_BUILD)/checks/targets.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)|passed' $(FLOW_BUILD)/checks/targets.log; exit $$status
+
+# own checks across the levels, on the final layouts
+# Each mode is timed flat in a session of its own, since its SDC cannot be read over another's.
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLOW_BUILD)/flat
+	@failed=0; for mode in func shift; do \
+	  env $(call flow_environment,lfib_top) FLOW_BUILD=$(FLOW_BUILD) MODE=$$mode \
+	    sta -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/scripts/flat_timing.tcl \
+	    > $(FLOW_BUILD)/flat/flat_$$mode.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL)|worst setup' $(FLOW_BUILD)/flat/flat_$$mode.log; \
+	done; exit $$failed
+
+.PHONY: clock-slew
+clock-slew:
+	@mkdir -p $(FLOW_BUILD)/flat
+	@env $(call flow_environment,lfib_top) FLOW_BUILD=$(FLOW_BUILD) \
+	  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) $(FLOW_ROOT)/scripts/clock_slew.tcl \
+	  > $(FLOW_BUILD)/flat/clock_slew.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|OVER|no SDC)|clock pins' $(FLOW_BUILD)/flat/clock_slew.log; exit $$status
+
+.PHONY: ir-sum
+ir-sum:
+	@python3 $(FLOW_ROOT)/scripts/ir_sum.py --signoff $(FLOW_ROOT)/build/signoff
