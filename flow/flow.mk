@@ -44,17 +44,42 @@ PLACE_DENSITY := 0.60
 SCAN_CHAINS_lfib_lane := clk clk
 SCAN_CHAINS_lfib_update := clk clk hclk
 
+# clock tree and repair
+# Hold is repaired past zero, since flat timing at the top reads a partition's hold 4 to 6 ps worse. The update's
+# SRAM write data lost 7 ps of hold between global routing and extraction, so it is repaired further.
+CLOCK_BUFFER := BUFx12_ASAP7_75t_L
+HOLD_MARGIN_lfib_lane := 10
+HOLD_MARGIN_lfib_update := 15
+
+# routing
+SIGNAL_LAYERS := M2-M6
+CLOCK_LAYERS := M4-M6
+LAYER_ADJUSTMENT := 0.25
+
+# repair on the routed wires
+# Setup is repaired 20 ps past zero there, since sign-off extracts the wires afresh.
+SETUP_MARGIN := 20
+
+# fill and stream
+FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+GDS_FILES := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 FLOORPLAN_SETTINGS = CORE_MARGIN=$(CORE_MARGIN) START_UTILIZATION=$(START_UTILIZATION) \
   BAND_HEIGHT=$(BAND_HEIGHT) MACRO_HALO=$(MACRO_HALO)
 GRID_SETTINGS = STRAP_PITCH_M5=$(STRAP_PITCH_M5) STRAP_PITCH_M6=$(STRAP_PITCH_M6)
 PLACE_SETTINGS = PLACE_DENSITY=$(PLACE_DENSITY)
+CTS_SETTINGS = CLOCK_BUFFER=$(CLOCK_BUFFER) HOLD_MARGIN=$(HOLD_MARGIN_$(1))
+ROUTE_SETTINGS = SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) LAYER_ADJUSTMENT=$(LAYER_ADJUSTMENT)
+REPAIR_SETTINGS = SETUP_MARGIN=$(SETUP_MARGIN)
+FILL_SETTINGS = FILL_CELLS="$(FILL_CELLS)"
 
 flow_environment = LEVEL=$(1) FLOW_ROOT=$(FLOW_ROOT) FLOW_SCRIPTS=$(FLOW_SCRIPTS) KIT=$(KIT) \
   TECH_LEF_FILE="$(TECH_LEF_FILE)" CELL_LEF_FILES="$(CELL_LEF_FILES)" SRAM_LEF_FILES="$(SRAM_LEF_FILES)" \
   LIB_FILES_SS="$(call corner_lib_files,SS)" LIB_FILES_TT="$(call corner_lib_files,TT)" \
   LIB_FILES_FF="$(call corner_lib_files,FF)" \
   SDC_FUNC=$(FLOW_ROOT)/constraints/$(1).sdc SDC_SHIFT=$(FLOW_ROOT)/constraints/$(1)_shift.sdc \
-  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SCAN_CHAINS="$(SCAN_CHAINS_$(1))" $(FLOORPLAN_SETTINGS) $(GRID_SETTINGS) $(PLACE_SETTINGS)
+  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SCAN_CHAINS="$(SCAN_CHAINS_$(1))" $(FLOORPLAN_SETTINGS) $(GRID_SETTINGS) $(PLACE_SETTINGS) \
+  $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(FILL_SETTINGS)
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/$(1)/orfs NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
@@ -115,8 +140,53 @@ $(call flow_stage,$(1),abstract_placed,4_2_place_detail,$(FLOW_SCRIPTS)/abstract
   $(FLOW_ROOT)/constraints/$(1).sdc,,abstract/$(1).lef,\
   $(foreach corner,$(FLOW_CORNERS),$(call openroad_stage,$(1),abstract,SOURCE=4_2_place_detail CORNER=$(corner),_$(corner)) &&) true)
 
+$(call flow_stage,$(1),4_3_cts,4_2_place_detail,$(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/load.tcl \
+  $(FLOW_ROOT)/constraints/$(1).sdc,$(CTS_SETTINGS),4_3_cts.odb,\
+  $(call openroad_stage,$(1),cts))
+
+$(call flow_stage,$(1),5_1_route_global,4_3_cts,$(FLOW_SCRIPTS)/route_global.tcl $(FLOW_SCRIPTS)/corners.tcl \
+  $(FLOW_SCRIPTS)/load.tcl $(FLOW_ROOT)/constraints/$(1).sdc,$(ROUTE_SETTINGS) $(CTS_SETTINGS),5_1_route_global.odb,\
+  $(call openroad_stage,$(1),route_global))
+
+$(call flow_stage,$(1),5_2_route_detail,5_1_route_global,$(FLOW_SCRIPTS)/route_detail.tcl $(FLOW_SCRIPTS)/corners.tcl \
+  $(FLOW_SCRIPTS)/load.tcl,$(ROUTE_SETTINGS),5_2_route_detail.odb,\
+  $(call openroad_stage,$(1),route_detail))
+
+$(call flow_stage,$(1),5_3_route_repair,5_2_route_detail,$(FLOW_SCRIPTS)/route_repair.tcl $(FLOW_SCRIPTS)/vt_swap.tcl \
+  $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_ROOT)/constraints/$(1).sdc,\
+  $(ROUTE_SETTINGS) $(CTS_SETTINGS) $(REPAIR_SETTINGS),5_3_route_repair.odb,\
+  $(call openroad_stage,$(1),extract,SOURCE=5_2_route_detail) && $(call openroad_stage,$(1),route_repair) && \
+  $(call openroad_stage,$(1),vt_swap))
+
+$(call flow_stage,$(1),5_4_fill,5_3_route_repair,$(FLOW_SCRIPTS)/fill.tcl $(FLOW_SCRIPTS)/load.tcl,$(FILL_SETTINGS),5_4_fill.odb,\
+  $(call openroad_stage,$(1),fill))
+
+$(call flow_stage,$(1),6_final,5_4_fill,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/load.tcl \
+  $(FLOW_ROOT)/constraints/$(1).sdc,,6_final.odb,\
+  $(call openroad_stage,$(1),final))
+
+$(call flow_stage,$(1),6_gds,6_final,,$(GDS_FILES),6_final.gds,\
+  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output klayout.lyt \
+    --lef-files $(TECH_LEF_FILE) $(CELL_LEF_FILES) $(SRAM_LEF_FILES) --reference-dir . && \
+  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=6_final.def -rd in_files="$(GDS_FILES)" \
+    -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=6_final.gds \
+    -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -40 logs/gds.log; exit 1; })
+
+$(call flow_stage,$(1),6_timing,6_final,$(FLOW_SCRIPTS)/timing_final.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/load.tcl \
+  $(FLOW_ROOT)/constraints/$(1).sdc $(FLOW_ROOT)/constraints/$(1)_shift.sdc,,reports/timing_final_func.txt,\
+  $(call openroad_stage,$(1),timing_final,MODE=func,_func) && $(call openroad_stage,$(1),timing_final,MODE=shift,_shift))
+
+$(call flow_stage,$(1),abstract_final,6_final,$(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/load.tcl \
+  $(FLOW_ROOT)/constraints/$(1).sdc,,abstract/$(1).lef,\
+  $(foreach corner,$(FLOW_CORNERS),$(call openroad_stage,$(1),abstract,SOURCE=6_final CORNER=$(corner),_$(corner)) &&) true)
+
+$(call flow_stage,$(1),layout_image,6_gds,$(FLOW_SCRIPTS)/layout_image.py,,reports/layout.png,\
+  klayout -zz -rd gds=6_final.gds -rd layer_properties=$(KIT)/KLayout/asap7.lyp -rd image=reports/layout.png \
+    -r $(FLOW_SCRIPTS)/layout_image.py > logs/layout_image.log 2>&1 || { tail -40 logs/layout_image.log; exit 1; })
+
+# The placed views serve the top until the partition is routed, and the routed views replace them.
 .PHONY: flow-$(1)
-flow-$(1): flow-$(1)-5_timing flow-$(1)-abstract_placed
+flow-$(1): flow-$(1)-5_timing flow-$(1)-6_timing flow-$(1)-abstract_final flow-$(1)-layout_image
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))

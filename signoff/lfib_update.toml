@@ -91,3 +91,28 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = ["clk"]
 driver = "BUFx4_ASAP7_75t_R"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_trans[0]"]
+reason = "every beat is taken as a single transfer, so HBURST and HPROT are ignored, and HTRANS[1] alone tells a transfer from IDLE or BUSY"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command_port.request", "u_command_port.fabric_reset_hclk_n"]
+reason = "the request and the registered fabric reset state enter clk each through its own lfib_sync (u_request_sync, u_fabric_reset_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command_port.acknowledge", "u_command_port.core_side_ready"]
+reason = "the acknowledge and the core side's ready state enter hclk each through its own lfib_sync (u_acknowledge_sync, u_ready_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_port.command_address", "u_command_port.command_write", "u_command_port.command_wdata"]
+reason = "the command payload is loaded only when a request starts and held while it is up; the clk side takes it only once u_request_sync shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_port.answer_rdata", "u_command_port.answer_error"]
+reason = "the response payload is loaded only while the acknowledge is low and held until it drops; the hclk side reads it only with the acknowledge through u_acknowledge_sync"

@@ -8,6 +8,10 @@ file mkdir abstract
 # timing view
 # The view keeps the scan arcs, so scan_en is released, and it is written without drivers.
 set ::timing_view 1
+if {$::env(SOURCE) eq "6_final"} {
+  read_spef 6_final.spef
+  set ::clock_tree_built 1
+}
 read_constraints $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 if {[string match 4_* $::env(SOURCE)]} {
