@@ -82,6 +82,46 @@ Figures that rest on the typical-only SRAM views are estimates.
      - not run
      - not run
      - 416.8 x 181.2 um
+   * - r07
+     - lfib_lane
+     - clock tree and routing
+     - detailed route
+     - -24.8
+     - -214.8
+     - +5.9
+     - 0
+     - 0
+     - 13,942 cells, 2,241 um²
+   * - r08
+     - lfib_lane
+     - Vt swaps on extracted parasitics, extraction in its own session
+     - final, GDS
+     - +20.1
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 13,942 cells, 2,241 um²
+   * - r09
+     - lfib_update
+     - SRAM clocks kept on their own clock's tree, hold margin 15 ps
+     - final, GDS
+     - +219.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 6,459 cells, 889 um²
+   * - r10
+     - lfib_top
+     - clock tree balanced at FF against the routed partition views
+     - global route
+     - -112.0
+     - -5,123.6
+     - -114.4 (FF)
+     - 2,987
+     - not run
+     - 64,085 um² of cells and macros
    * - m01
      - lfib_top
      - first mutant draw on the passing bench

@@ -4,17 +4,26 @@ view = pya.LayoutView()
 view.load_layout(gds, True)
 view.load_layer_props(layer_properties)
 view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("text-visible", "false")
 
-# routing layers only, since the cells' outlines, implants and M1 cover the rest
-shown = {20, 25, 30, 35, 40, 45, 50, 55, 60}
+# M3 to M6 only, as light transparent fills, so that the floorplan still reads at a small size
+colors = {30: 0x9ecae1, 40: 0x74c476, 50: 0xfd8d3c, 60: 0x6a51a3}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current().dup()
-    properties.visible = properties.source_layer in shown
+    number = properties.source_layer
+    properties.visible = number in colors
+    if number in colors:
+        properties.fill_color = colors[number]
+        properties.frame_color = colors[number]
+        properties.dither_pattern = 0
+        properties.transparent = True
+        properties.width = 0
     view.set_layer_properties(layer, properties)
     layer.next()
 
 view.zoom_fit()
 box = view.box()
-height = 1800
-view.save_image(image, max(400, round(height * box.width() / box.height())), height)
+height = 600
+view.save_image(image, max(200, round(height * box.width() / box.height())), height)
