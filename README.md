@@ -9,14 +9,23 @@ the 500 MHz fabric clock and a SEC-DED shadow of all three tables, and
 broadcasts ordered writes to the lanes. The top carries the parser's 576-bit
 header bus through two register stages. There are 45 SRAM macros.
 
-LAYOUT_PICTURE
+![lfib_lane, routed (run r08), M3 to M6](doc/images/lfib_lane.png)
 
-The design is not signed off. No level has a full `signoff run` that ends in
-SIGNOFF PASS yet; what is open is listed below and in `signoff/pending`.
+One lookup lane as routed (run r08): the SRAM columns at the west and east
+edges, the logic spine between them, the M6 strap pairs and the broadcast
+pins in the band at the west edge.
+
+The design is not signed off. Both partitions pass every sign-off check at
+their own level; the top is placed and has a clock tree but does not route
+yet, so it has no GDS, no sign-off run and no flat timing. What is open is
+listed below and in `signoff/pending`.
+
+RTL freeze is declared at commit 77fedc0. Later RTL changes need a reason
+from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named, on commit COMMIT_OF_FIGURES. Figures that
+Figures come from the runs named, with the RTL of commit 77fedc0 and the flow of commit 047614e. Figures that
 rest on the typical-only SRAM views are estimates.
 
 | Target | Required | Measured | Run |
@@ -25,15 +34,18 @@ rest on the typical-only SRAM views are estimates.
 | Lookups per cycle with AHB writes | at least 3.75 | 3.97 | bench `workload` |
 | Lookup latency | at most 15 cycles | 12 cycles | bench `workload` |
 | Placed setup slack at SS, func and shift | no worse than -50 ps | lane +53.9 / +6653, update +157.0 / +774.5, top +110.1 / +904.6 ps | r02, r05, r06 |
-| Routed setup and hold at SS and FF | met | ROUTED_TIMING | ROUTED_RUN |
+| Routed setup at SS, hold at FF, with extracted parasitics | met | lane +20.1 / +4.6 ps, update +219.3 / +5.6 ps; top not routed | r08, r09, r10 |
+| Clock slew at TT | at most 60 ps | lane 43.3, update 57.0 ps | r08, r09 |
+| DRC markers after routing | none | 0 on both partitions | r08, r09 |
 | Starting utilization per partition | 54% | 53.8% (lane and update) | r02, r05 |
 | Top channels | at most 12 um | 12.0 um | r06 |
 | Die ratio | about 2.5:1 | 2.3:1 (416.8 x 181.2 um) | r06 |
-| SLVT share | at most 35% per level | lane 14.4%, update 19.8% at synthesis | r02, r05 |
+| SLVT share | at most 35% per level | lane 8.4%, update 11.4%, top 0% of its own placed cells | r08, r09, r06 |
 | Routing layers | partitions M1 to M6, top to M7 | as set in the flow and held by `scripts/check_targets.tcl` | CI |
-| Static IR drop | 3% per rail, summed over levels | not measured yet | |
+| Static IR drop | 1.0% per partition, 3% summed over levels | lane 0.38%, update 0.38% (estimates, typical-only SRAM views); top and sum not measured | r08, r09 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | m02 |
-| Coverage | 90% of lines and branches | passes | sign-off `coverage` |
+| Coverage | 90% of lines and branches | passes at every level | sign-off `coverage` |
+| Scan chains | every flop on a chain, shift through every chain | 13 chains at the top, 2 per lane, 3 in the update; every chain shifts | `make scan-shift` |
 
 ## Layout of the repository
 
@@ -71,4 +83,24 @@ Build results go to `build/`, which may be a link to a cache folder.
 
 ## Open items
 
-OPEN_ITEMS
+- The top's global route overflows in the M6 band (2,987, run r10): the
+  router counts half the M6 tracks over a partition that it counts in a
+  channel, and the cause is not found yet. Until the top routes there is no
+  top GDS, no top sign-off run, no flat timing across the levels and no
+  summed IR drop (`make flat-timing` and `make ir-sum` fail for that
+  reason).
+- The die ratio is 2.3:1 against the planned 2.5:1, because the SRAM
+  columns fix the height and 54% utilization and 12 um channels fix the
+  width (specification, section Floorplan).
+- The partitions' cell counts (10,815 and 5,831 at synthesis) lie well
+  under the plan's 20,000 and 18,000 at the largest accepted write-buffer
+  depth. Nothing is added to reach a size. The locked planned sizes (40,000,
+  36,000 and 20,000 cells) are twice the specification's estimates; this
+  only loosens the size check and is noted, not listed as pending.
+- Three mutants survive the sign-off draw (25, 26, 101). The reasons that no
+  legal stimulus catches them are in `runs/m01_mutants.rst`; they were
+  reasoned, not proved.
+- Lane hold at FF is +4.6 ps, at the low end of the 4 to 6 ps kept for
+  flat timing, which has not run.
+- No SDC sets a clock-path slew limit, so `make clock-slew` only states
+  that; the sign-off clock slew check covers the limit at TT.
