@@ -19,3 +19,16 @@ ci:
 # every level from a clean checkout to GDS, then sign-off and the own checks; hours, outside CI
 signoff:
 	bash scripts/signoff_all.sh
+
+# views for chip integration, one folder a level; a missing view fails
+HANDOFF_LEVELS := lfib_lane lfib_update lfib_top
+
+.PHONY: handoff
+handoff: flow flow-lfib_top
+	@for level in $(HANDOFF_LEVELS); do \
+	  mkdir -p build/handoff/$$level && \
+	  for view in 6_final.gds 6_final.v 6_final.spef abstract/$$level.lef abstract/$${level}_ss.lib abstract/$${level}_tt.lib abstract/$${level}_ff.lib; do \
+	    cp build/flow/$$level/$$view build/handoff/$$level/$$(basename $$view | sed "s/^6_final/$$level/") || exit 1; \
+	  done && \
+	  cp constraints/$$level.sdc constraints/$${level}_shift.sdc build/handoff/$$level/ || exit 1; \
+	done

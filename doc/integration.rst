@@ -81,20 +81,21 @@ during shift.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of the routed top in ``build/handoff/``.
+``make handoff`` builds every level and copies its views into
+``build/handoff/LEVEL/``, for ``lfib_lane``, ``lfib_update`` and ``lfib_top``.
+A missing view stops it. The top does not route yet, so only the two
+partitions' folders are complete today.
 
-=======  ======================  ============================================================
-View     File                    Content
-=======  ======================  ============================================================
-GDS      ``lfib_top.gds``        layout with the partitions and SRAM macros merged
-LEF      ``lfib_top.lef``        abstract with pins, routing obstructions to M7 and power pins
-Liberty  ``lfib_top_slow.lib``,  timing model at the slow and fast corners
-         ``lfib_top_fast.lib``
-netlist  ``lfib_top.v``          flat gate-level netlist with the scan chains stitched
-SPEF     ``lfib_top.spef``       extracted parasitics of the top and the partitions
-SDC      ``lfib_top.sdc``,       constraints of the ``func`` and ``shift`` modes
-         ``lfib_top_shift.sdc``
-=======  ======================  ============================================================
+=======  ===============================================  ===========================================================
+View     File                                             Content
+=======  ===============================================  ===========================================================
+GDS      ``LEVEL.gds``                                    layout; the SRAM macros are black boxes
+LEF      ``LEVEL.lef``                                    abstract with pins, obstructions and the M6 power pins
+Liberty  ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``  timing model of the routed layout, one corner per file
+netlist  ``LEVEL.v``                                      gate-level netlist with the scan chains stitched
+SPEF     ``LEVEL.spef``                                   extracted parasitics (one rule set serves every corner)
+SDC      ``LEVEL.sdc``, ``LEVEL_shift.sdc``               constraints of the ``func`` and ``shift`` modes
+=======  ===============================================  ===========================================================
 
 Scan
 ====
