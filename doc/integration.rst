@@ -86,16 +86,30 @@ Hand-off views
 A missing view stops it. The top does not route yet, so only the two
 partitions' folders are complete today.
 
-=======  ===============================================  ===========================================================
-View     File                                             Content
-=======  ===============================================  ===========================================================
-GDS      ``LEVEL.gds``                                    layout; the SRAM macros are black boxes
-LEF      ``LEVEL.lef``                                    abstract with pins, obstructions and the M6 power pins
-Liberty  ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``  timing model of the routed layout, one corner per file
-netlist  ``LEVEL.v``                                      gate-level netlist with the scan chains stitched
-SPEF     ``LEVEL.spef``                                   extracted parasitics (one rule set serves every corner)
-SDC      ``LEVEL.sdc``, ``LEVEL_shift.sdc``               constraints of the ``func`` and ``shift`` modes
-=======  ===============================================  ===========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``LEVEL.gds``
+     - layout; the SRAM macros are black boxes
+   * - LEF
+     - ``LEVEL.lef``
+     - abstract with pins, obstructions and the M6 power pins
+   * - Liberty
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing model of the routed layout, one corner per file
+   * - netlist
+     - ``LEVEL.v``
+     - gate-level netlist with the scan chains stitched
+   * - SPEF
+     - ``LEVEL.spef``
+     - extracted parasitics (one rule set serves every corner)
+   * - SDC
+     - ``LEVEL.sdc``, ``LEVEL_shift.sdc``
+     - constraints of the ``func`` and ``shift`` modes
 
 Scan
 ====
