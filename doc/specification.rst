@@ -298,6 +298,50 @@ head. Its clear lasts 4 cycles instead of 256. Each lane makes one lookup at
 a time, and software runs a fixed group-replacement program with scrub steps
 allowed between any two of its writes.
 
+
+Protocol model results
+----------------------
+
+``make model`` runs two Murphi models with Debian's ``rumur``. The broadcast
+model (4,323,153 states, about 2 minutes) and the lane pipeline model
+(3,481,688 states at the real read points R1, R5 and R8, with the 8-cycle
+bubble request and the one-in-16 limiter, about 2 minutes) find no error.
+Each property was seen to fail on a deliberately broken copy. The lane
+model leaves out the decode and result stages, and both leave out the AHB
+side, ``hresetn``, SEC-DED and buffers deeper than two entries.
+
+The models settle the following rules, and each counterexample is a case
+of the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Counterexample that fixes it
+     - Bench run
+   * - fences of 8 and 4 cycles, with 2 cycles of margin
+     - a descriptor fence of 5 or a member fence of 1 lets a lookup read a retired range for its old member
+     - ``replace``
+   * - ``rst_n`` low for at least 3 cycles
+     - at 2 cycles a credit pulse from lane 1 reaches the update after it leaves reset, and its counter exceeds the buffer depth
+     - ``core_reset``
+   * - software commands go before scrub steps
+     - scrub descriptor steps re-arm the descriptor fence and hold a waiting member write back without bound
+     - ``secded`` (interval 0)
+   * - forwarded word registered at the compare edge
+     - the matching head retires at that edge and leaves the buffer
+     - ``forwarding``
+   * - limiter grants only 16 cycles after a grant
+     - a grant after 15 cycles gives two refusals in one window of 16
+     - every run (assertion)
+   * - a head retires by the 17th edge after it becomes the head
+     - a range head waits 8 cycles and the bubble reaches R8 7 edges later, so a bound of 16 fails
+     - ``forwarding``
+
+The 16-cycle wait after the shadow clear is margin only, because a
+broadcast and a lane's reset travel through the same stages. A full buffer
+of 16 entries drains within 16 x 17 cycles in the worst case.
+
 Update partition
 ================
 
