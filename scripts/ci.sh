@@ -2,29 +2,8 @@
 # every step runs even after a failure; the last line counts them
 set -u
 cd "$(dirname "$0")/.."
-export TMPDIR=/tmp TERM=${TERM:-xterm}
-[ "${TERM}" = dumb ] && export TERM=xterm
-
-mkdir -p build/ci
-passed=0
-failed=0
-failures=""
-
-step() {
-  local name=$1
-  shift
-  echo "== ${name}"
-  local start=$SECONDS
-  if "$@" > "build/ci/${name}.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   pass in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures="${failures} ${name}"
-    echo "   FAIL in $((SECONDS - start)) s, last lines of build/ci/${name}.log:"
-    tail -n 30 "build/ci/${name}.log" | sed 's/^/   | /'
-  fi
-}
+step_logs=build/ci
+source scripts/steps.sh
 
 # reference model
 step model python3 model/test_model.py
@@ -60,6 +39,4 @@ step early_top signoff run signoff/lfib_top.toml -j 4 --early build/flow/lfib_to
 step targets env FLOW_ROOT="$PWD" CHECK_LEVELS=lfib_lane CHECK_DB_lfib_lane=build/flow/lfib_lane/4_1_place_global.odb \
   openroad -exit -no_init -no_splash -threads 2 scripts/check_targets.tcl
 
-echo "failed steps:${failures:- none}"
-echo "${passed} passed, ${failed} failed"
-[ "${failed}" -eq 0 ]
+finish

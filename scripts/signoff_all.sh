@@ -2,29 +2,8 @@
 # every level to GDS, then the sign-off command and the own checks; every step runs, the last line counts them
 set -u
 cd "$(dirname "$0")/.."
-export TMPDIR=/tmp TERM=${TERM:-xterm}
-[ "${TERM}" = dumb ] && export TERM=xterm
-
-mkdir -p build/signoff_all
-passed=0
-failed=0
-failures=""
-
-step() {
-  local name=$1
-  shift
-  echo "== ${name}"
-  local start=$SECONDS
-  if "$@" > "build/signoff_all/${name}.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   pass in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures="${failures} ${name}"
-    echo "   FAIL in $((SECONDS - start)) s, see build/signoff_all/${name}.log"
-    tail -n 5 "build/signoff_all/${name}.log" | sed 's/^/   | /'
-  fi
-}
+step_logs=build/signoff_all
+source scripts/steps.sh
 
 # layouts: the partitions side by side, then the top on their views
 step flow_partitions make --no-print-directory -j 2 FLOW_THREADS=6 flow-lfib_lane flow-lfib_update
@@ -44,6 +23,4 @@ step scan_shift make --no-print-directory scan-shift
 step four_state make --no-print-directory four-state
 step slvt_share make --no-print-directory slvt-share
 
-echo "failed steps:${failures:- none}"
-echo "${passed} passed, ${failed} failed"
-[ "${failed}" -eq 0 ]
+finish
