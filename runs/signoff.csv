@@ -15,3 +15,20 @@ lfib_lane,setup_slack_ns,0.020124
 lfib_lane,synth_cells,10806
 lfib_lane,timed_endpoints,11543
 lfib_lane,wire_length_um,126903
+lfib_update,bench_cycles,9870
+lfib_update,bench_lookup_latency_cycles,12
+lfib_update,bench_lookups_per_cycle,4
+lfib_update,bench_lookups_per_cycle_updating,3.9683
+lfib_update,cell_area_um2,889.118
+lfib_update,core_area_um2,9987.3
+lfib_update,die_area_um2,10990.6
+lfib_update,excepted_endpoints,340
+lfib_update,exceptions,10
+lfib_update,hold_slack_ns,0.00563
+lfib_update,max_delays_ns,1
+lfib_update,period_ns,1
+lfib_update,power_mw,55.9566
+lfib_update,setup_slack_ns,0.219311
+lfib_update,synth_cells,5822
+lfib_update,timed_endpoints,4771
+lfib_update,wire_length_um,62442
