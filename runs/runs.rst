@@ -122,6 +122,26 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 2,987
      - not run
      - 64,085 um² of cells and macros
+   * - s01
+     - lfib_lane
+     - whole sign-off run with --record
+     - sign-off
+     - +20.1
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 checks
+   * - s02
+     - lfib_update
+     - whole sign-off run after the record row
+     - sign-off
+     - +219.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks
    * - m01
      - lfib_top
      - first mutant draw on the passing bench

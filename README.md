@@ -15,9 +15,10 @@ One lookup lane as routed (run r08): the SRAM columns at the west and east
 edges, the logic spine between them, the M6 strap pairs and the broadcast
 pins in the band at the west edge.
 
-The design is not signed off. Both partitions pass every sign-off check at
-their own level; the top is placed and has a clock tree but does not route
-yet, so it has no GDS, no sign-off run and no flat timing. What is open is
+The design is not signed off. Both partitions are: `signoff run` gives
+SIGNOFF PASS for `lfib_lane` and `lfib_update` (runs s01 and s02). The top
+is placed and has a clock tree but does not route yet, so it has no GDS, no
+sign-off run and no flat timing. What is open is
 listed below and in `signoff/pending`.
 
 RTL freeze is declared at commit 77fedc0. Later RTL changes need a reason
@@ -43,6 +44,7 @@ rest on the typical-only SRAM views are estimates.
 | SLVT share | at most 35% per level | lane 8.4%, update 11.4%, top 0% of its own placed cells | r08, r09, r06 |
 | Routing layers | partitions M1 to M6, top to M7 | as set in the flow and held by `scripts/check_targets.tcl` | CI |
 | Static IR drop | 1.0% per partition, 3% summed over levels | lane 0.38%, update 0.38% (estimates, typical-only SRAM views); top and sum not measured | r08, r09 |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, update PASS, top not run | s01, s02, r10 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | m02 |
 | Coverage | 90% of lines and branches | passes at every level | sign-off `coverage` |
 | Scan chains | every flop on a chain, shift through every chain | 13 chains at the top, 2 per lane, 3 in the update; every chain shifts | `make scan-shift` |
