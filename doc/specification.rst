@@ -488,8 +488,11 @@ already low in the first cycle in which the rest of the lane is in reset.
 
 ``hresetn`` is released on an ``hclk`` edge and is used directly by the
 ``hclk`` flops of the slave and of the command port. Only the fabric reset
-state crosses into ``clk``, through ``lfib_sync`` in ``lfib_command_port``,
-where it resets the ``clk`` half. All flip-flops use a synchronous reset, so
+state crosses into ``clk``. It is registered once in ``hclk``
+(``fabric_reset_hclk_n``), so that the crossing starts at a flop and not at
+the port and its AHB input budget (run r03), and then passes ``lfib_sync`` in
+``lfib_command_port``, where it resets the ``clk`` half one ``hclk`` cycle
+later than the ``hclk`` half. All flip-flops use a synchronous reset, so
 both clocks must run during either reset.
 
 Each reset alone
@@ -559,8 +562,9 @@ never count a credit for a write that the reset removed. The asynchronous
 port pulse may lose one edge in the synchronizer, so the port must be low
 for 7 clk cycles. The specification asks for 16.
 
-For ``hresetn``, let the reset last N hclk cycles, or 2N ns. The
-synchronizer into ``clk`` samples it at 2N edges and may lose one at each
+For ``hresetn``, let the reset last N hclk cycles, or 2N ns. The ``hclk``
+register passes a pulse of the same length, and the synchronizer into
+``clk`` samples it at 2N edges and may lose one at each
 end, so the ``clk`` half is in reset for at least 2N - 2 cycles. The ``hclk``
 half waits until it has seen that state through a two-flop synchronizer,
 which is certain only when the state lasts two ``hclk`` periods (4 ns). A
