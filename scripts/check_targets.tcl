@@ -146,7 +146,7 @@ foreach level $levels {
   set file [expr {$level eq "lfib_top" ? $top_settings : $flow_settings}]
   set value [setting $file SCAN_CHAINS_$level]
   set wanted [dict values [dict get $targets $level chains]]
-  verdict flow scan_chains_$level [expr {$value eq $wanted}] "SCAN_CHAINS_$level is '$value', the contract's '$wanted'"
+  verdict flow scan_chains_$level [expr {$value eq $wanted}] "SCAN_CHAINS_$level is '$value', the specification's '$wanted'"
 }
 foreach level $levels {
   set signal [limit_layer $level top_layer]
@@ -403,7 +403,7 @@ foreach level $levels {
       }
     }
     verdict $level partition_chains [expr {[llength $wrong] == 0}] \
-      "scan ports 0 to 10 reach the partition chains that the contract assigns, [llength $wrong] do not [lrange $wrong 0 3]"
+      "scan ports 0 to 10 reach the partition chains that the specification assigns, [llength $wrong] do not [lrange $wrong 0 3]"
   }
 
   # routing layers

@@ -595,7 +595,7 @@ def check_level(level, work, overrides, seed):
     expected = CHAINS[level]
     width = len(design.top.bits("scan_in")) if "scan_in" in design.top.ranges else 0
     if width != len(expected) or len(design.top.bits("scan_out")) != len(expected):
-        failures.append(f"scan_in/scan_out are {width} bits wide, the contract has {len(expected)} chains")
+        failures.append(f"scan_in/scan_out are {width} bits wide, the specification has {len(expected)} chains")
     traced = {}
     on_chain = set()
     for chain, (clock, owner) in enumerate(expected):
