@@ -122,6 +122,16 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 2,987
      - not run
      - 64,085 um² of cells and macros
+   * - r11
+     - lfib_top
+     - partitions seen as covers by the global router
+     - detailed route, second pass
+     - +116.1
+     - 0
+     - +6.0 / -0.1 (FF)
+     - 0
+     - 1,283 (unfinished)
+     - 64,110 um² of cells and macros
    * - s01
      - lfib_lane
      - whole sign-off run with --record

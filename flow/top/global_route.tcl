@@ -4,17 +4,33 @@ source $::env(TOP_FLOW)/corners.tcl
 read_corners 5_1_cts
 read_built_constraints
 set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
 
 # layers
 # Some 660 wires cross each lane in the band on M6, three quarters of its tracks there, so M6 and M7 keep their full
-# capacity. The global router still counts only half of the band's M6 tracks over a partition (4 to a 0.57 um gcell,
-# against 8 in a channel) and reports overflow there, so it is let through after a few rounds and the detailed
-# router, on the real tracks, decides.
+# capacity.
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0
 
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file reports/congestion.rpt -verbose
+# The global router takes about half the tracks of the layer above each obstruction of a macro, so the partitions'
+# own M5 wiring left it 4 of the 8 or 9 M6 tracks of a gcell in the band. The partitions are routed around as
+# cover cells, whose obstructions it counts as they are, and are blocks again for timing and the detailed router.
+set partition_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set partition_masters [[$inst getMaster] getName] [$inst getMaster]
+  }
+}
+proc partitions_as {type} {
+  dict for {name master} $::partition_masters {
+    $master setType $type
+  }
+}
+
+partitions_as COVER
+global_route -congestion_iterations 30 -congestion_report_file reports/congestion.rpt -verbose
+partitions_as BLOCK
 
 # repair on the routes
 estimate_parasitics -global_routing
@@ -25,10 +41,13 @@ global_route -start_incremental
 lock_clock_tree
 join_fences
 detailed_placement -max_displacement {60 100}
+partitions_as COVER
 global_route -end_incremental -allow_congestion -congestion_report_file reports/congestion_repair.rpt
+partitions_as BLOCK
 
 estimate_parasitics -global_routing
 report_stage global_route
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -scenes FF > reports/global_route_hold.txt
 report_design_area
 
 write_db 5_2_global_route.odb
