@@ -17,8 +17,8 @@ pins in the band at the west edge.
 
 The design is not signed off. Both partitions are: `signoff run` gives
 SIGNOFF PASS for `lfib_lane` and `lfib_update` (runs s01 and s02). The top
-is placed and has a clock tree but does not route yet, so it has no GDS, no
-sign-off run and no flat timing. What is open is
+routes globally without overflow but has not finished detailed routing, so
+it has no GDS, no sign-off run and no flat timing. What is open is
 listed below and in `signoff/pending`.
 
 RTL freeze is declared at commit 77fedc0. Later RTL changes need a reason
@@ -35,7 +35,7 @@ rest on the typical-only SRAM views are estimates.
 | Lookups per cycle with AHB writes | at least 3.75 | 3.97 | bench `workload` |
 | Lookup latency | at most 15 cycles | 12 cycles | bench `workload` |
 | Placed setup slack at SS, func and shift | no worse than -50 ps | lane +53.9 / +6653, update +157.0 / +774.5, top +110.1 / +904.6 ps | r02, r05, r06 |
-| Routed setup at SS, hold at FF, with extracted parasitics | met | lane +20.1 / +4.6 ps, update +219.3 / +5.6 ps; top not routed | r08, r09, r10 |
+| Routed setup at SS, hold at FF, with extracted parasitics | met | lane +20.1 / +4.6 ps, update +219.3 / +5.6 ps; top at global route +116.1 / -0.1 ps, not detail-routed | r08, r09, r11 |
 | Clock slew at TT | at most 60 ps | lane 43.3, update 57.0 ps | r08, r09 |
 | DRC markers after routing | none | 0 on both partitions | r08, r09 |
 | Starting utilization per partition | 54% | 53.8% (lane and update) | r02, r05 |
@@ -44,7 +44,7 @@ rest on the typical-only SRAM views are estimates.
 | SLVT share | at most 35% per level | lane 8.4%, update 11.4%, top 0% of its own placed cells | r08, r09, r06 |
 | Routing layers | partitions M1 to M6, top to M7 | as set in the flow and held by `scripts/check_targets.tcl` | CI |
 | Static IR drop | 1.0% per partition, 3% summed over levels | lane 0.38%, update 0.38% (estimates, typical-only SRAM views); top and sum not measured | r08, r09 |
-| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, update PASS, top not run | s01, s02, r10 |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, update PASS, top not run | s01, s02, r11 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | m02 |
 | Coverage | 90% of lines and branches | passes at every level | sign-off `coverage` |
 | Scan chains | every flop on a chain, shift through every chain | 13 chains at the top, 2 per lane, 3 in the update; every chain shifts | `make scan-shift` |
@@ -85,12 +85,12 @@ Build results go to `build/`, which may be a link to a cache folder.
 
 ## Open items
 
-- The top's global route overflows in the M6 band (2,987, run r10): the
-  router counts half the M6 tracks over a partition that it counts in a
-  channel, and the cause is not found yet. Until the top routes there is no
-  top GDS, no top sign-off run, no flat timing across the levels and no
-  summed IR drop (`make flat-timing` and `make ir-sum` fail for that
-  reason).
+- The top's detailed route has not finished (run r11). Its global route
+  overflowed in the M6 band until the partitions were shown to the router
+  as covers (run r10 to r11); the detailed router left 1,283 violations at
+  its second pass. Until the top routes there is no top GDS, no top
+  sign-off run, no flat timing across the levels and no summed IR drop
+  (`make flat-timing` and `make ir-sum` fail for that reason).
 - The die ratio is 2.3:1 against the planned 2.5:1, because the SRAM
   columns fix the height and 54% utilization and 12 um channels fix the
   width (specification, section Floorplan).
