@@ -6,9 +6,12 @@ view.load_layer_props(layer_properties)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
+view.set_config("grid-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.set_config("ghost-cells-visible", "false")
 
-# M3 to M6 only, as light transparent fills, so that the floorplan still reads at a small size
-colors = {30: 0x9ecae1, 40: 0x74c476, 50: 0xfd8d3c, 60: 0x6a51a3}
+# M3 to M7 only, as light transparent fills, so that the floorplan still reads at a small size
+colors = {30: 0x9ecae1, 40: 0x74c476, 50: 0xfd8d3c, 60: 0x6a51a3, 70: 0xe7298a}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current().dup()
@@ -23,7 +26,7 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 
-view.zoom_fit()
-box = view.box()
+box = view.cellview(0).layout().top_cell().dbbox()
 height = 600
-view.save_image(image, max(200, round(height * box.width() / box.height())), height)
+width = max(200, round(height * box.width() / box.height()))
+view.save_image_with_options(image, width, height, 0, 0, 0, box, False)
