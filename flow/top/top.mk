@@ -49,8 +49,8 @@ top_stream = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT
   GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=lfib_top -rd in_def=6_final.def -rd in_files="$(top_gds_files)" \
     -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=6_final.gds \
     -r $(FLOW_HOME)/util/def2stream.py > logs/stream.log 2>&1 || { tail -40 logs/stream.log; exit 1; }
-top_picture = klayout -zz -rd gds=6_final.gds -rd layer_properties=$(KIT)/KLayout/asap7.lyp -rd image=reports/layout.png \
-  -r $(FLOW_SCRIPTS)/layout_image.py > logs/layout_image.log 2>&1 || { tail -20 logs/layout_image.log; exit 1; }
+top_picture = $(PYTHON_EXE) $(TOP_FLOW)/layout_picture.py 6_final.gds $(KIT)/KLayout/asap7.lyp reports/layout.png \
+  > logs/layout_picture.log 2>&1 || { tail -20 logs/layout_picture.log; exit 1; }
 
 # yosys-slang gives each partition instance, a black box, a parameter list copied from a generate loop inside the
 # partition, which OpenSTA's Verilog reader refuses, so the list is dropped from the netlist.
@@ -98,7 +98,7 @@ $(eval $(call flow_stage,lfib_top,5_3_detail_route,5_2_global_route,$(TOP_FLOW)/
 $(eval $(call flow_stage,lfib_top,5_4_fill,5_3_detail_route,$(TOP_FLOW)/fill.tcl,,5_4_fill.odb,\
   $(call top_stage,$(TOP_FLOW)/fill.tcl)))
 
-$(eval $(call flow_stage,lfib_top,6_final,5_4_fill,$(TOP_FLOW)/final.tcl $(TOP_FLOW)/corners.tcl $(FLOW_SCRIPTS)/layout_image.py \
+$(eval $(call flow_stage,lfib_top,6_final,5_4_fill,$(TOP_FLOW)/final.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/layout_picture.py \
   $(call top_partition_gds),,6_final.gds,\
   $(call top_stage,$(TOP_FLOW)/final.tcl) && $(top_stream) && $(top_picture)))
 
