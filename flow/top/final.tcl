@@ -3,7 +3,6 @@ source $::env(TOP_FLOW)/corners.tcl
 
 read_corners 5_4_fill
 read_built_constraints
-set block [ord::get_db_block]
 
 # database, layout and netlist
 # Both are written before extraction, which drops the router's patches.
@@ -38,11 +37,3 @@ report_clock_skew -setup >> reports/final_setup.txt
 report_clock_skew -hold >> reports/final_hold.txt
 report_design_area
 
-# routing figures
-set wire_length 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    set wire_length [expr {$wire_length + [[$net getWire] getLength]}]
-  }
-}
-puts [format "signal wire length %.0f um" [microns $wire_length]]
