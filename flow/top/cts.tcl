@@ -130,7 +130,7 @@ report_stage cts_balanced
 report_checks -path_delay min -group_path_count 400 -endpoint_path_count 1 -format end -scenes FF > reports/cts_hold.txt
 
 # repair
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 5 -max_buffer_percent 50
 lock_clock_tree

@@ -134,8 +134,11 @@ puts "band: [microns $band_bottom] to [microns $band_top] um on M6"
 
 # routing blockages over the partitions
 # Below M6 the top never crosses a partition, and on M6 only in the band. The blockages stand 0.5 um inside the
-# partition edges, so that the partition pins stay reachable.
+# partition edges, so that the partition pins stay reachable. On M6 they stand 1 um inside the west and east edges,
+# because a via from M7 down to a broadcast wire beside a pin column needs the room (the first top route left three
+# such vias against a blockage 0.5 um in).
 set inset [expr {round(0.5 * $dbu)}]
+set band_inset [expr {round(1.0 * $dbu)}]
 foreach inst $partitions {
   set box [$inst getBBox]
   set left [expr {[$box xMin] + $inset}]
@@ -145,6 +148,8 @@ foreach inst $partitions {
   foreach layer {M1 M2 M3 M4 M5} {
     odb::dbObstruction_create $block [$tech findLayer $layer] $left $bottom $right $top
   }
+  set left [expr {[$box xMin] + $band_inset}]
+  set right [expr {[$box xMax] - $band_inset}]
   odb::dbObstruction_create $block $band_layer $left $bottom $right $band_bottom
   odb::dbObstruction_create $block $band_layer $left $band_top $right $top
 }

@@ -35,8 +35,11 @@ partitions_as BLOCK
 # repair on the routes
 estimate_parasitics -global_routing
 report_stage global_route_before_repair
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 5 -max_buffer_percent 50
+# Hold is repaired 10 ps past zero, since the first routed top lost up to 12 ps of hold between these estimates
+# and extraction.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 global_route -start_incremental
 lock_clock_tree
 join_fences

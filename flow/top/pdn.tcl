@@ -54,8 +54,10 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offse
 add_pdn_stripe -grid top -layer M6 -width [microns $strap_width] -spacing [microns $strap_spacing] \
   -pitch [microns $strap_pitch] -offset [microns $strap_offset] -starts_with $strap_order
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.4 -pitch $::env(STRAP_PITCH_M7) -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(STRAP_PITCH_M8) -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(STRAP_PITCH_M9) -offset 6.0
+# M8 and M9 straps are as wide and as close as the deck allows (2 um wide, 1 um apart), because those layers
+# carry 0.4 ohm a square and the bumps' current spreads through them.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch $::env(STRAP_PITCH_M8) -offset 1.5
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch $::env(STRAP_PITCH_M9) -offset 1.5
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

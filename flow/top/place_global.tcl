@@ -38,8 +38,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # repeaters on the long wires
+# Repair keeps 30% of slew and 20% of capacitance in hand, because the first routed top read up to 446 ps of
+# slew on port buffers that placement estimates had left just under the 320 ps limit.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 
 # repeaters on the band join the nearest channel fence
 # A fence keeps every other cell out, so a repeater that the resizer put on the band would otherwise be legalized
