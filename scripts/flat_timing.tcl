@@ -127,6 +127,27 @@ if {[catch {read_sdc [need $sdc]} message]} {
   fail "$sdc: $message"
 }
 
+# The clock crossings inside a partition keep the exceptions that its own constraints give them, since the top's
+# constraints leave those crossings to the partitions.
+set suffix [expr {$mode eq "func" ? "" : "_shift"}]
+set crossings 0
+foreach level [dict keys $instances] {
+  set channel [open [need $root/constraints/$level$suffix.sdc]]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_(max_delay|false_path) .*-from \[get_clocks \w+\] -to \[get_clocks \w+\]$} $line]} {
+      if {[catch {eval $line} message]} {
+        fail "$level$suffix.sdc: $line: $message"
+      }
+      incr crossings
+    }
+  }
+  close $channel
+}
+if {$crossings == 0} {
+  fail "no clock crossing exception found in the partitions' constraints"
+}
+puts "$crossings clock crossing exceptions taken from the partitions' constraints"
+
 # slack by corner
 set report [open $out/flat_$mode.txt w]
 set negative 0

@@ -11,23 +11,14 @@ global_placement -skip_io -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 
 source $::env(FLOW_ROOT)/flow/scan/scan_stitch.tcl
 
 # port buffers
-# Ports that feed a partition meet the partition's own port buffer, and clk is left to the clock tree. Every other
-# port gets a buffer at its pin.
+# Every signal port but clk gets a buffer at its pin, those that face a partition pin too, so that each port sees one
+# buffer behind a short wire and the partitions' own port buffers are not loaded with the top's wires.
 set inset [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
-  if {$name eq "clk" || $net eq "NULL"} {
-    continue
-  }
-  set feeds_partition 0
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set feeds_partition 1
-    }
-  }
-  if {$feeds_partition} {
+  if {$name eq "clk" || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   set pin [[lindex [$bterm getBPins] 0] getBBox]
