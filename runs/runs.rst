@@ -132,6 +132,16 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 1,283 (unfinished)
      - 64,110 um² of cells and macros
+   * - r12
+     - lfib_top
+     - detailed route of r11 finished, fill, GDS, first whole sign-off run
+     - sign-off
+     - +89.9
+     - 0
+     - -10.5 (SS) / -12.2 (FF)
+     - 0
+     - 3
+     - SIGNOFF FAIL: slew, port buffers, hold, port skew, 3 router markers, IR 6.95% (record r12)
    * - s01
      - lfib_lane
      - whole sign-off run with --record

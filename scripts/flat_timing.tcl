@@ -110,14 +110,27 @@ if {![link_design lfib_top]} {
 }
 
 # parasitics, the partitions' once for each copy
-# The kit has one set of extraction rules, so a partition's one SPEF serves every corner.
+# This OpenSTA keeps only the SPEF that read_spef read last, so the top's SPEF and each partition copy's are first
+# merged into one SPEF of the flat design, whose every driver must then be annotated. The kit has one set of
+# extraction rules, so a partition's one SPEF serves every corner.
 foreach corner $corners {
-  read_spef -corner $corner [need $build/lfib_top/6_final_$corner.spef]
-  dict for {level copies} $instances {
-    foreach instance $copies {
-      read_spef -corner $corner -path $instance [need $build/$level/6_final.spef]
+  set copies {}
+  dict for {level instances_of_level} $instances {
+    foreach instance $instances_of_level {
+      lappend copies $instance=[need $build/$level/6_final.spef]
     }
   }
+  set flat_spef $out/flat_$corner.spef
+  if {[catch {exec python3 $root/scripts/flat_spef.py [need $build/lfib_top/6_final_$corner.spef] {*}$copies \
+      --output $flat_spef} message]} {
+    fail "merging the SPEF at $corner: $message"
+  }
+  puts $message
+  read_spef -corner $corner $flat_spef
+}
+sta::with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+  fail "not every driver has parasitics: $annotation"
 }
 
 # constraints of the mode, as sign-off reads them
