@@ -54,7 +54,9 @@ AHB outputs                                               hclk                  
 all ports in ``shift``                                    any    3000 ps            3000 ps
 ========================================================  =====  =================  ==================
 
-Minimum input and output delays are 0. A scan port is timed on the clock
+Every signal port but ``clk`` has a ``BUFx2_ASAP7_75t_R`` buffer next to
+its pin, also where the port faces a partition pin. Minimum input and
+output delays are 0. A scan port is timed on the clock
 of its chain, and in ``shift`` each port on the clock of the logic behind
 it. ``scan_in[10]`` and
 ``scan_out[10]`` belong to ``hclk`` and all other scan ports to ``clk``.
@@ -133,9 +135,13 @@ Scan bits  Chains                            Clock
 Power
 =====
 
-VDD and VSS are reached on the top's M9 straps. Static IR drop inside the
-block is held to 2.0% in the top grid and 1.0% in each partition, which
-together use the 3% limit per rail. The 45 SRAM macros take 142.5 mW
+VDD and VSS are reached on the top's M9 straps, 2 um wide, a VDD and VSS
+pair every 6 um across the whole die. The block expects the chip's supply
+bumps over it at a 40 um pitch or closer, VDD and VSS alternating along rows
+and columns, each landing on the M9 straps of its rail (Kowloon-LFIB
+Specification, section Power grid). Static IR drop inside the block is held
+to 2.0% in the top grid and 1.0% in each partition, which together use the
+3% limit per rail. The 45 SRAM macros take 142.5 mW
 (4 mW per 256x64 and 2.5 mW per 256x32 or 256x34 macro), and the logic power
 follows from the testbench's workload activity.
 

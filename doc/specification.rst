@@ -761,6 +761,24 @@ M9. Static IR drop is shared as 1.0% inside each partition and 2.0% in the
 top grid, because the drops of the two levels add up against the limit of
 3% per rail.
 
+The top's M7 straps are 0.544 um wide, a VDD and VSS pair every 10.8 um.
+M8 and M9 carry 0.4 ohm a square, so their straps are as wide and as close
+as the deck allows (2 um wide and 1 um apart, 2.0 um being its widest), a
+VDD and VSS pair every 6 um. The first top grid, with 1.6 um straps every
+20 um, dropped 6.95% at the bumps' current (run r12), nearly all of it along
+the M9 and M8 straps next to each bump.
+
+The chip's supply bumps are modeled as a 40 um array over the block,
+centered on the die, with VDD and VSS alternating along its rows and
+columns. Each rail then has a bump every 56.6 um on the diagonals, 28 VDD
+and 27 VSS bumps over the block. The pitch follows from the current. The
+block takes about 307 mW (run r12), or 0.44 A on each rail at 0.7 V, so a
+bump carries about 16 mA. A bump's 16 um pad lands on the two or three M9
+straps of its rail beneath it, and sign-off feeds each such strap at three
+points 6 um apart. ``scripts/bump_sources.py`` writes these points into the
+top's sign-off configuration. The chip must place its bumps over the block
+at this pitch or closer.
+
 The SRAM powers are 4 mW per 256x64 macro and 2.5 mW per 256x32 or 256x34
 macro. This gives 28.5 mW for each partition and 142.5 mW for the 45
 macros, about 204 mA at 0.7 V. A 256x32 macro draws 2.5 mW / 0.7 V over

@@ -97,7 +97,7 @@ own constraints.
 
 The worst setup path is the lanes' own (``index_r4``, +20.1 ps, as in run
 s01). The hold misses lie at the top's registers, as in the top's own run,
-and at partition ports: at FF the lanes' request inputs (-16.2 ps,
+and at partition ports: the lanes' request inputs (-16.2 ps,
 ``u_lane1``), ``bc_credit`` (-13.0 ps, ``u_lane2``) and the update
 partition's broadcast outputs (-18.6 ps).
 
