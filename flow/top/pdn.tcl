@@ -68,9 +68,18 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions fed from M7
-define_pdn_grid -name partitions -macro -cells [dict keys $partition_masters] -voltage_domains CORE \
-  -halo "$::env(PARTITION_HALO) $::env(PARTITION_HALO) $::env(PARTITION_HALO) $::env(PARTITION_HALO)"
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+# Over each partition the M7 pairs keep the top's pitch but one pair stands on the partition's vertical center
+# line, because sign-off feeds a partition's current into its M6 pins there, and a strap beside that point would
+# carry it along a narrow M6 pin first.
+foreach master [dict keys $partition_masters] {
+  set width [microns [[[dict get $partition_masters $master] getMaster] getWidth]]
+  set offset [expr {fmod($width / 2 - 0.472, $::env(STRAP_PITCH_M7))}]
+  define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE -starts_with POWER \
+    -halo "$::env(PARTITION_HALO) $::env(EDGE_MARGIN) $::env(PARTITION_HALO) $::env(EDGE_MARGIN)"
+  add_pdn_stripe -grid $master -layer M7 -width 0.544 -spacing 0.4 -pitch $::env(STRAP_PITCH_M7) -offset $offset
+  add_pdn_connect -grid $master -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid $master -layers {M7 M8}
+}
 
 pdngen
 
