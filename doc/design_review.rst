@@ -5,8 +5,9 @@ Kowloon-LFIB Design Review
 Each row below is a fault that a concrete case showed in the plan, with its
 fix in the Kowloon-LFIB Specification and the testbench run or check that
 covers it. Rows C1 to C3 are cases found later in the revised command port
-and member staging. Bench runs are named as in ``make bench``
-(``test=NAME``).
+and member staging. Rows P1 to P4 are cases found in the revised top power
+grid, bump model, port buffers and M6 blockages after the first routed top
+(run r12). Bench runs are named as in ``make bench`` (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +83,26 @@ and member staging. Bench runs are named as in ``make bench``
      - medium
      - The staged low word keeps its entry and a valid bit. A high write gets ERROR and changes nothing unless both match. The bit clears on a commit, on a failed low write and on either reset.
      - ``staging`` (low of member 6, high of member 5, and a low write refused during the clear)
+   * - P1
+     - Sign-off feeds a partition's current into its M6 pins at the partition's center line. With the top's M7 pairs every 10.8 um from the die edge, that line fell 5.4 um from a strap on a lane, and 4.54 mA along one 0.288 um pin dropped 32.5 mV (4.6%) before reaching M7.
+     - high
+     - One M7 pair on each partition's center line, the others at the top's pitch from it.
+     - top ``ir`` check (run r14)
+   * - P2
+     - With the top's M6 blockage moved from 0.5 um to 1 um inside the partitions' side edges, the detailed router left 26 markers against it beside the pin columns, where it had left 3 at 0.5 um.
+     - high
+     - The M6 blockage stands 3 um inside the side edges, and the partitions' own M6 shapes in their views guard that strip.
+     - top ``routing`` check (run r14)
+   * - P3
+     - The bumps' position was not stated. The same 40 um array shifted by (30, 20) um gave 2.2% to 2.3% in a grid model, and a shift that leaves a 40 um corner without a bump gave 2.8%, against 2.0%.
+     - medium
+     - The specification states the array's position, and integration must keep it or feed the block more densely.
+     - top ``ir`` check at the stated position. The shifted positions have not been run through sign-off.
+   * - P4
+     - A top port buffer takes 32 to 39 ps between a port and a lane pin at SS, while the lane's port budgets allow 30 ps of wire between the die edge and the lane.
+     - low
+     - None yet, since the lane models still give at least +149 ps on requests and +330 ps on results. The budget revision derives the lane budgets from a buffer and its wire.
+     - flat timing port table
 
 Notes adopted with these findings: throughput is measured over whole
 multiples of 16 cycles, because 3.75 is met only as an equality at a

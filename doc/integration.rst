@@ -137,9 +137,9 @@ Power
 
 VDD and VSS are reached on the top's M9 straps, 2 um wide, a VDD and VSS
 pair every 6 um across the whole die. The block expects the chip's supply
-bumps over it at a 40 um pitch or closer, VDD and VSS alternating along rows
-and columns, each landing on the M9 straps of its rail (Kowloon-LFIB
-Specification, section Power grid). Static IR drop inside the block is held
+bumps over it at a 40 um pitch, VDD and VSS alternating along rows and
+columns, at the position that Kowloon-LFIB Specification, section Power
+grid, gives, each landing on the M9 straps of its rail. Static IR drop inside the block is held
 to 2.0% in the top grid and 1.0% in each partition, which together use the
 3% limit per rail. The 45 SRAM macros take 142.5 mW
 (4 mW per 256x64 and 2.5 mW per 256x32 or 256x34 macro), and the logic power

@@ -752,21 +752,24 @@ small skew, which the flat run measures. At the top ``hclk`` reaches only
 Power grid
 ==========
 
-Partitions carry M1 and M2 rails along the rows, M5 straps of 0.12 um every
-2.16 um and M6 straps of 0.288 um every 4.32 um. Inside the M6 band the M6
-straps thin to one VDD and VSS pair about every 11 um. The M6 straps are
-the partitions' power pins. The top places M7 straps over the partitions to
+Partitions carry M1 and M2 rails along the rows, M5 straps of 0.12 um (a
+VDD and VSS pair every 2.688 um) and M6 straps of 0.288 um (a pair every
+10.752 um, across the band too). The M6 straps are the partitions' power
+pins. The top places M7 straps over the partitions to
 reach those pins and feeds them from M8 and M9, with modeled bump sources on
 M9. Static IR drop is shared as 1.0% inside each partition and 2.0% in the
 top grid, because the drops of the two levels add up against the limit of
 3% per rail.
 
 The top's M7 straps are 0.544 um wide, a VDD and VSS pair every 10.8 um.
-M8 and M9 carry 0.4 ohm a square, so their straps are as wide and as close
-as the deck allows (2 um wide and 1 um apart, 2.0 um being its widest), a
-VDD and VSS pair every 6 um. The first top grid, with 1.6 um straps every
-20 um, dropped 6.95% at the bumps' current (run r12), nearly all of it along
-the M9 and M8 straps next to each bump.
+Over each partition one pair stands on the partition's vertical center
+line, because sign-off feeds a hardened partition's current into its M6
+pins at that line. A pair beside it makes the current run first along a
+0.288 um M6 pin, which alone dropped up to 32.5 mV (4.6%) on a lane in the
+first routed top (run r12). M8 and M9 carry 0.4 ohm a square, so their
+straps are as wide and as close as the deck allows (2 um wide and 1 um
+apart, 2.0 um being its widest), a VDD and VSS pair every 6 um, where the
+first top grid had 1.6 um straps every 20 um.
 
 The chip's supply bumps are modeled as a 40 um array over the block,
 centered on the die, with VDD and VSS alternating along its rows and
@@ -776,8 +779,12 @@ block takes about 307 mW (run r12), or 0.44 A on each rail at 0.7 V, so a
 bump carries about 16 mA. A bump's 16 um pad lands on the two or three M9
 straps of its rail beneath it, and sign-off feeds each such strap at three
 points 6 um apart. ``scripts/bump_sources.py`` writes these points into the
-top's sign-off configuration. The chip must place its bumps over the block
-at this pitch or closer.
+top's sign-off configuration. The array's bumps stand at x = 8.4 + 40i um
+and y = 10.6 + 40j um from the die's lower left corner, VDD where i + j is
+even. The chip must place its bumps over the block at this pitch and
+position, or feed it more densely. The drop depends on the position as well
+as on the pitch: a grid model of the review put it at 2.2% to 2.8% for the
+same array shifted by 30 um or more, which sign-off has not run.
 
 The SRAM powers are 4 mW per 256x64 macro and 2.5 mW per 256x32 or 256x34
 macro. This gives 28.5 mW for each partition and 142.5 mW for the 45
