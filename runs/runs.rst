@@ -142,6 +142,16 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 3
      - SIGNOFF FAIL: slew, port buffers, hold, port skew, 3 router markers, IR 6.95% (record r12)
+   * - r13
+     - lfib_top
+     - port buffers, repair margins, 2 um M8 and M9 straps, M6 blockage 1 um in
+     - detailed route, pass 29 (stopped)
+     - +16.8 (global route)
+     - 0
+     - +11.1 / +4.1 (FF)
+     - 0
+     - 25 (unfinished)
+     - stopped for the M7 fix of review row P1 (record r13)
    * - s01
      - lfib_lane
      - whole sign-off run with --record
