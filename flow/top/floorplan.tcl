@@ -134,9 +134,9 @@ puts "band: [microns $band_bottom] to [microns $band_top] um on M6"
 
 # routing blockages over the partitions
 # Below M6 the top never crosses a partition, and on M6 only in the band. The blockages stand 0.5 um inside the
-# partition edges, so that the partition pins stay reachable. On M6 they stand 3 um inside the west and east edges,
+# partition edges, so that the partition pins stay reachable. On M6 they stand 1 um inside the west and east edges,
 # and the partitions' own M6 shapes in their views guard that strip, because the detailed router lands vias from
-# M7 there beside the pin columns (with the blockage 0.5 um or 1 um in, it left its last markers against it).
+# M7 there beside the pin columns.
 set inset [expr {round(0.5 * $dbu)}]
 set band_inset [expr {round(1.0 * $dbu)}]
 foreach inst $partitions {
