@@ -152,6 +152,26 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 25 (unfinished)
      - stopped for the M7 fix of review row P1 (record r13)
+   * - r14
+     - lfib_top
+     - M7 pairs on the partitions' center lines, M6 blockage 3 um in
+     - global route
+     - -353.6
+     - -1,676.3
+     - -122.1 (SS) / -79.4 (FF)
+     - 0
+     -
+     - stopped, repair at global route failed (record r14)
+   * - r15
+     - lfib_top
+     - M7 pairs on the partitions' center lines, M6 blockage 1 um in
+     - global route
+     - -37.7
+     - -37.7
+     - +11.1 / +4.9 (FF)
+     - 0
+     -
+     - continued to detailed routing (record r14)
    * - s01
      - lfib_lane
      - whole sign-off run with --record
