@@ -2,9 +2,8 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 
 read_db 5_3_detail_route.odb
 
-# The blockages over the partitions only steered the top's own routers. The partitions' views carry their real
-# shapes, and the merged GDS is checked as drawn, so the final database keeps no blockage. Where a top wire was
-# routed into a blockage's edge beside a pin column, no partition shape lies there.
+# The blockages over the partitions only steered the top's own routers, so the final database keeps none. The
+# wires are then judged against the partitions' own shapes, in their views and in the merged GDS.
 set block [ord::get_db_block]
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
