@@ -684,6 +684,14 @@ west of ``u_lane0`` carries the largest load, about 660 flops of about
 the band. The asynchronous ``rst_n`` crosses ``u_update`` in the band to
 reach ``u_core_reset_sync``.
 
+Outside the band the top keeps its M1 to M5 wiring 0.5 um clear of the
+partitions and its M6 wiring 1 um clear of their west and east edges, and
+0.5 um of their north and south edges, by routing blockages. Within 1 um of
+a side edge the detailed router may land a via from M7 on M6 beside a pin
+column, where the partitions have no M6 of their own, so a partition must
+keep M6 out of that strip outside its pins. The blockages steer the top's
+routers only and are not kept in the final database.
+
 The top has about 1,470 flops (1,152 header, 316 broadcast stage, 2
 synchronizer) and about 2,500 repeaters, mostly one per header wire in each
 margin and channel that the bus passes without a stage. With its clock
