@@ -397,7 +397,37 @@ foreach level $levels {
       foreach direction {scan_in scan_out} {
         set net [[$block findBTerm "$direction\[$chain\]"] getNet]
         set pin [[$block findInst $instance] findITerm "$direction\[$bit\]"]
-        if {$net eq "NULL" || [$pin getNet] ne $net} {
+        if {$net eq "NULL" || [$pin getNet] eq "NULL"} {
+          lappend wrong "$direction\[$chain\]"
+          continue
+        }
+        # port, hold and repair buffers may stand between the port and the partition pin
+        set reached 0
+        set nets [list $net]
+        set seen {}
+        while {[llength $nets] && !$reached} {
+          set nets [lassign $nets current]
+          if {[dict exists $seen $current]} {
+            continue
+          }
+          dict set seen $current 1
+          if {$current eq [$pin getNet]} {
+            set reached 1
+            break
+          }
+          foreach iterm [$current getITerms] {
+            set buffer [$iterm getInst]
+            if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+              continue
+            }
+            foreach other [$buffer getITerms] {
+              if {[$other getNet] ne "NULL" && [$other getNet] ne $current && [[$other getMTerm] getSigType] eq "SIGNAL"} {
+                lappend nets [$other getNet]
+              }
+            }
+          }
+        }
+        if {!$reached} {
           lappend wrong "$direction\[$chain\]"
         }
       }
