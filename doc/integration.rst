@@ -85,8 +85,9 @@ Hand-off views
 
 ``make handoff`` builds every level and copies its views into
 ``build/handoff/LEVEL/``, for ``lfib_lane``, ``lfib_update`` and ``lfib_top``.
-A missing view stops it. The top does not route yet, so only the two
-partitions' folders are complete today.
+A missing view stops it. The top is routed (run r15) but has no LEF or
+Liberty view of its own yet, so only the two partitions' folders are
+complete today.
 
 .. list-table::
    :header-rows: 1

@@ -164,14 +164,24 @@ Figures that rest on the typical-only SRAM views are estimates.
      - stopped, repair at global route failed (record r14)
    * - r15
      - lfib_top
-     - M7 pairs on the partitions' center lines, M6 blockage 1 um in
-     - global route
-     - -37.7
-     - -37.7
-     - +11.1 / +4.9 (FF)
+     - M7 pairs on the partitions' center lines, M6 blockage 1 um in, blockages dropped at fill
+     - sign-off
+     - -76.4
+     - -76.4
+     - -1.1 (FF, 3 endpoints)
      - 0
+     - 0 (17 router markers against the dropped blockages)
+     - SIGNOFF_R15 (records r14, r15)
+   * - f01
+     - all
+     - flat timing across the levels on run r15
+     - flat timing
+     - -74.0
+     - -74.0
+     - -24.3 (FF)
      -
-     - continued to detailed routing (record r14)
+     -
+     - port budgets and flat slack (record f01)
    * - s01
      - lfib_lane
      - whole sign-off run with --record

@@ -7,7 +7,7 @@ source scripts/steps.sh
 
 # layouts: the partitions side by side, then the top on their views
 step flow_partitions make --no-print-directory -j 2 FLOW_THREADS=6 flow-lfib_lane flow-lfib_update
-step flow_top make --no-print-directory FLOW_THREADS=8 flow-lfib_top
+step flow_top make --no-print-directory FLOW_THREADS=14 flow-lfib_top
 
 # sign-off of every level, partitions first
 step signoff_lane signoff run signoff/lfib_lane.toml -j 8 --out build/signoff/lfib_lane
