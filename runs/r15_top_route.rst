@@ -47,6 +47,13 @@ parasitics, clocks, sdc, constrained and exceptions. These missed:
        which only M8 and M9 then feed. At the partitions' pins the drop is
        1.68% at most (``u_update``), against 6.95% in run r12
 
+With the pending list brought up to these three, a second whole run gave::
+
+    SIGNOFF OPEN lfib_top (not signed off): 27 passed; open: ir, slack, electrical;
+    not applicable: frozen, antenna, rebuilt, faults
+
+The drc check judged 160 of the die's 798 windows, as sign-off samples
+them, and found nothing beyond the 15 rules that stock blocks break too.
 The flow's own extraction agreed: -67.1 ps of setup and -1.7 ps of hold at
 FF. The next steps are an ECO on this routed database for the one setup
 path, the three hold misses and the 31 slew pins, and the core grid's M7

@@ -171,7 +171,7 @@ Figures that rest on the typical-only SRAM views are estimates.
      - -1.1 (FF, 3 endpoints)
      - 0
      - 0 (17 router markers against the dropped blockages)
-     - SIGNOFF_R15 (records r14, r15)
+     - SIGNOFF OPEN, 27 checks passed; slack, electrical and ir open (records r14, r15)
    * - f01
      - all
      - flat timing across the levels on run r15

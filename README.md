@@ -19,8 +19,8 @@ north and south over the whole die.
 The design is not signed off. Both partitions are: `signoff run` gives
 SIGNOFF PASS for `lfib_lane` and `lfib_update` (runs s01 and s02). The top
 is routed, streamed to GDS and has a whole sign-off run on record (run r15,
-SIGNOFF_VERDICT), with one setup path, three hold paths, 31 slew pins and
-the IR drop still over their limits. Flat timing across the levels has run
+SIGNOFF OPEN with 27 checks passed), with one setup path, three hold paths,
+31 slew pins and the IR drop still over their limits. Flat timing across the levels has run
 (record f01). What is open is listed below and in `signoff/pending`.
 
 RTL freeze is declared at commit 77fedc0. Later RTL changes need a reason
@@ -52,7 +52,7 @@ estimates.
 | SLVT share | at most 35% per level | lane 8.4%, update 11.4%, top 0.8% of its own cells | s01, s02, r15 |
 | Routing layers | partitions M1 to M6, top to M7 | as set in the flow and held by `scripts/check_targets.tcl` | r15, CI |
 | Static IR drop | 1.0% per partition, 2.0% in the top grid, 3% summed | lane 0.38%, update 0.38%; top grid 2.10% (VDD) and 2.36% (VSS); summed at the partitions' pins 2.06% at most (`make ir-sum`) (estimates, typical-only SRAM views) | s01, s02, r15 |
-| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, update PASS, top SIGNOFF_VERDICT_SHORT | s01, s02, r15 |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, update PASS, top OPEN (27 passed; slack, electrical and ir open) | s01, s02, r15 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | m02, r15 |
 | Coverage | 90% of lines and branches | passes at every level | sign-off `coverage` |
 | Scan chains | every flop on a chain, shift through every chain | 13 chains at the top, 2 per lane, 3 in the update; every chain shifts on the final netlists | `make scan-shift` |
