@@ -27,7 +27,8 @@ HANDOFF_LEVELS := lfib_lane lfib_update lfib_top
 handoff: flow flow-lfib_top
 	@for level in $(HANDOFF_LEVELS); do \
 	  mkdir -p build/handoff/$$level && \
-	  for view in 6_final.gds 6_final.v 6_final.spef abstract/$$level.lef abstract/$${level}_ss.lib abstract/$${level}_tt.lib abstract/$${level}_ff.lib; do \
+	  if [ $$level = lfib_top ]; then spefs="6_final_SS.spef 6_final_TT.spef 6_final_FF.spef"; else spefs=6_final.spef; fi && \
+	  for view in 6_final.gds 6_final.v $$spefs abstract/$$level.lef abstract/$${level}_ss.lib abstract/$${level}_tt.lib abstract/$${level}_ff.lib abstract/$${level}_ss.clock abstract/$${level}_tt.clock abstract/$${level}_ff.clock; do \
 	    cp build/flow/$$level/$$view build/handoff/$$level/$$(basename $$view | sed "s/^6_final/$$level/") || exit 1; \
 	  done && \
 	  cp constraints/$$level.sdc constraints/$${level}_shift.sdc build/handoff/$$level/ || exit 1; \

@@ -29,7 +29,9 @@ set core_outside [at_mean_arrival clk]
 # the top's 400 ps request budget plus 30 ps of wire from the south edge of the die
 set request_inputs [get_ports {req_valid req_fec[*] req_key[*] req_tag[*]}]
 set_input_delay {*}$core_outside -max 430 $request_inputs
-set_input_delay {*}$core_outside -min 0 $request_inputs
+# revised once from the flat timing of run r15 (record f01), worst instance: req_tag held -4.8 ps in u_lane2, so the
+# minimum falls from 0 to -15 ps, 10 ps beyond the miss for the difference between a partition alone and flat
+set_input_delay {*}$core_outside -min -15 $request_inputs
 # the top's 500 ps output budget plus 30 ps of wire to the south edge of the die
 set_output_delay {*}$core_outside -max 530 [get_ports req_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports req_ready]
@@ -48,11 +50,15 @@ set_input_delay {*}$core_outside -max 200 $broadcast_inputs
 set_input_delay {*}$core_outside -min 20 $broadcast_inputs
 # the credit register of the same stage, one short hop west: 20 um of wire, a repeater and its setup
 set_output_delay {*}$core_outside -max 200 [get_ports bc_credit]
-set_output_delay {*}$core_outside -min 0 [get_ports bc_credit]
+# revised once from the flat timing of run r15 (record f01), worst instance: bc_credit held -0.5 ps in u_lane3, so the
+# minimum falls from 0 to -15 ps, 10 ps beyond the miss
+set_output_delay {*}$core_outside -min -15 [get_ports bc_credit]
 
 # scan ports
 # the top's 500 ps scan budget plus 30 ps of wire from the south edge of the die
 set_input_delay {*}$core_outside -max 530 [get_ports scan_in[*]]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
+# revised once from the flat timing of run r15 (record f01), worst instance: scan_in held +5.6 ps in u_lane2, so the
+# minimum falls from 0 to -5 ps, to keep 10 ps
+set_input_delay {*}$core_outside -min -5 [get_ports scan_in[*]]
 set_output_delay {*}$core_outside -max 530 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]

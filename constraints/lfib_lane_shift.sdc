@@ -30,7 +30,9 @@ set core_outside [at_mean_arrival clk]
 set top_inputs [get_ports {req_valid req_fec[*] req_key[*] req_tag[*] scan_in[*]}]
 set top_outputs [get_ports {req_ready res_* scan_out[*]}]
 set_input_delay {*}$core_outside -max 3030 $top_inputs
-set_input_delay {*}$core_outside -min 0 $top_inputs
+# the minimums revised once from the flat timing of run r15 (record f01), as in the functional mode
+set_input_delay {*}$core_outside -min -15 [get_ports {req_valid req_fec[*] req_key[*] req_tag[*]}]
+set_input_delay {*}$core_outside -min -5 [get_ports scan_in[*]]
 set_output_delay {*}$core_outside -max 3030 $top_outputs
 set_output_delay {*}$core_outside -min 0 $top_outputs
 
@@ -40,4 +42,5 @@ set broadcast_inputs [get_ports {rst_n bc_valid bc_table[*] bc_addr[*] bc_data[*
 set_input_delay {*}$core_outside -max 200 $broadcast_inputs
 set_input_delay {*}$core_outside -min 20 $broadcast_inputs
 set_output_delay {*}$core_outside -max 200 [get_ports bc_credit]
-set_output_delay {*}$core_outside -min 0 [get_ports bc_credit]
+# revised once from record f01, as in the functional mode
+set_output_delay {*}$core_outside -min -15 [get_ports bc_credit]

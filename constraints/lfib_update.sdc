@@ -51,7 +51,9 @@ set_input_delay {*}$core_outside -min 20 [get_ports rst_n]
 # the registers of u_broadcast_stage0 stand in the channel one short hop east: 20 um of wire, a repeater and their setup
 set broadcast_outputs [get_ports {bc_valid bc_table[*] bc_addr[*] bc_data[*]}]
 set_output_delay {*}$core_outside -max 200 $broadcast_outputs
-set_output_delay {*}$core_outside -min 0 $broadcast_outputs
+# revised once from the flat timing of run r15 (record f01), worst instance: bc_data held -24.3 ps at the
+# registers of u_broadcast_stage0, so the minimum falls from 0 to -35 ps, 10 ps beyond the miss
+set_output_delay {*}$core_outside -min -35 $broadcast_outputs
 # the credit register of u_broadcast_stage3 is farthest, about 330 um east: 60 ps clock to output and 250 ps of repeated wire
 set_input_delay {*}$core_outside -max 400 [get_ports bc_credit[*]]
 # the nearest credit register's fastest clock to output at the fast corner

@@ -46,7 +46,8 @@ set_input_delay {*}$core_outside -max 200 [get_ports rst_n]
 set_input_delay {*}$core_outside -min 20 [get_ports rst_n]
 set broadcast_outputs [get_ports {bc_valid bc_table[*] bc_addr[*] bc_data[*]}]
 set_output_delay {*}$core_outside -max 200 $broadcast_outputs
-set_output_delay {*}$core_outside -min 0 $broadcast_outputs
+# revised once from record f01, as in the functional mode
+set_output_delay {*}$core_outside -min -35 $broadcast_outputs
 set_input_delay {*}$core_outside -max 400 [get_ports bc_credit[*]]
 set_input_delay {*}$core_outside -min 20 [get_ports bc_credit[*]]
 

@@ -36,7 +36,8 @@ reason = "scan flops and chains are added by the flow after synthesis; the RTL t
 [[timing.port]]
 name = ["req_valid", "req_fec*", "req_key*", "req_tag*"]
 modes = ["func"]
-input_ns = [0.0, 0.43]
+# minimum revised once from the flat timing of run r15 (record f01)
+input_ns = [-0.015, 0.43]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -52,13 +53,15 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["bc_credit"]
-output_ns = [0.0, 0.2]
+# minimum revised once from record f01
+output_ns = [-0.015, 0.2]
 load_ff = 2.0
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.53]
+# minimum revised once from record f01
+input_ns = [-0.005, 0.53]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -68,9 +71,17 @@ output_ns = [0.0, 0.53]
 load_ff = 3.0
 
 [[timing.port]]
-name = ["req_valid", "req_fec*", "req_key*", "req_tag*", "scan_in*"]
+name = ["req_valid", "req_fec*", "req_key*", "req_tag*"]
 modes = ["shift"]
-input_ns = [0.0, 3.03]
+# minimum revised once from record f01
+input_ns = [-0.015, 3.03]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+# minimum revised once from record f01
+input_ns = [-0.005, 3.03]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

@@ -69,7 +69,8 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["bc_valid", "bc_table*", "bc_addr*", "bc_data*"]
-output_ns = [0.0, 0.2]
+# minimum revised once from the flat timing of run r15 (record f01)
+output_ns = [-0.035, 0.2]
 load_ff = 2.0
 
 [[timing.port]]

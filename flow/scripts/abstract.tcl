@@ -9,7 +9,8 @@ file mkdir abstract
 # The view keeps the scan arcs, so scan_en is released, and it is written without drivers.
 set ::timing_view 1
 if {$::env(SOURCE) eq "6_final"} {
-  read_spef 6_final.spef
+  # the top writes a SPEF for each corner, a partition one for all
+  read_spef [expr {[file exists 6_final_$corner.spef] ? "6_final_$corner.spef" : "6_final.spef"}]
   set ::clock_tree_built 1
 }
 read_constraints $::env(SDC_FUNC)
@@ -17,6 +18,14 @@ unset_case_analysis [get_ports scan_en]
 if {[string match 4_* $::env(SOURCE)]} {
   estimate_parasitics -placement
 }
+# The registers' mean clock latency at this corner, midway between early and late, beside the view. The view's
+# shortest and longest clock tree paths reach the SRAMs' clock pins too, and their mean put the update partition's
+# registers 36 ps later at the fast corner than they are (104.9 ps against 69.0 ps), so the top balances its tree
+# on this figure.
+# Before the tree is built the figure is 0.
+set latency [open abstract/$::env(LEVEL)_[string tolower $corner].clock w]
+puts $latency [format "clk %.2f" [mean_clock_arrival clk]]
+close $latency
 write_timing_model -library_name $::env(LEVEL)_[string tolower $corner] -cell_name $::env(LEVEL) \
   abstract/$::env(LEVEL)_[string tolower $corner].lib
 

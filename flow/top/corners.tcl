@@ -31,25 +31,19 @@ proc report_stage {name} {
   puts [exec cat reports/$name.txt]
 }
 
-# mean of the shortest and longest clock tree path inside a partition, from its view at a corner
+# mean clock latency of a partition's registers at a corner, from the figure that its flow writes beside its view
 proc view_insertion {master corner} {
   foreach file $::env(LIB_FILES_$corner) {
     if {[file tail $file] ne "${master}_[string tolower $corner].lib"} {
       continue
     }
-    set text [read [set channel [open $file]]]
+    set name [file rootname $file].clock
+    set text [read [set channel [open $name]]]
     close $channel
-    if {![regexp {pin\("clk"\) \{(.*?)\n    \}} $text -> clock_pin]} {
-      error "$file has no clk pin"
+    if {![regexp {^clk ([0-9.]+)\s*$} $text -> value]} {
+      error "$name has no clock latency of clk"
     }
-    set total 0.0
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-      if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) \\u007b\\s*values\\(\"(\[0-9.\]+)\"" $clock_pin -> value]} {
-        error "$file has no $type on clk"
-      }
-      set total [expr {$total + $value}]
-    }
-    return [expr {$total / 2}]
+    return $value
   }
   error "no view of $master at $corner"
 }

@@ -65,10 +65,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 
 # partition clock pins against the top's registers
-# A partition's registers sit at its clock pin's arrival plus the mean of its view's shortest and longest clock tree
-# path. Delay buffers ahead of the pin bring that to the mean of the top's registers, less CLOCK_LEAD, so that the
-# partition's outputs keep their hold at the top as its inputs do. The balance is struck at the fast corner, where
-# hold binds: the top's tree has more wire than a partition's, so it slows less from the fast to the slow corner.
+# A partition's registers sit at its clock pin's arrival plus their mean latency, which the partition's flow writes
+# beside its view. Delay buffers ahead of the pin bring that to the mean of the top's registers, less CLOCK_LEAD.
+# The lead is 0, because the partitions' outputs into channel registers were the ports that missed hold in flat
+# timing (record f01), while inputs from channel registers kept 37 ps or more. The balance is struck at the fast
+# corner, where hold binds: the top's tree has more wire than a partition's, so it slows less from the fast to the
+# slow corner.
 set lead $::env(CLOCK_LEAD)
 set partitions {}
 foreach inst [$block getInsts] {
