@@ -7,7 +7,10 @@ fix in the Kowloon-LFIB Specification and the testbench run or check that
 covers it. Rows C1 to C3 are cases found later in the revised command port
 and member staging. Rows P1 to P4 are cases found in the revised top power
 grid, bump model, port buffers and M6 blockages after the first routed top
-(run r12). Bench runs are named as in ``make bench`` (``test=NAME``).
+(run r12). Rows P5 to P12 are cases found in the margin feeds of the top
+grid, the partitions' register latency, the one budget revision and the ECO
+stage of the routed top, before run r16. Bench runs are named as in ``make
+bench`` (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +106,46 @@ grid, bump model, port buffers and M6 blockages after the first routed top
      - low
      - None yet, since the lane models still give at least +149 ps on requests and +330 ps on results. The budget revision derives the lane budgets from a buffer and its wire.
      - flat timing port table
+   * - P5
+     - In the east margin pdngen leaves a VSS M7 strap 0.16 um wide beside a VDD strap. Both were carried to the core's edges, and the 0.544 um vias centered on the narrow one overlapped the VDD extension by 32 nm, 132 times.
+     - high
+     - Only full-width straps are carried on, a margin strap only where its track holds no M7 of the other net, each new shape joins the obstacles at once, and the grid stage stops on any new M7 within 0.072 um of the other net.
+     - the grid stage's own check, top ``grid``, ``drc`` and ``lvs`` checks (run r16)
+   * - P6
+     - The ECO resizes, buffers and moves cells and routes the touched nets again, the same pattern that broke untouched nets in a partition (record r07).
+     - high
+     - The ECO stage stops when any signal net with two or more pins has no wires after the route.
+     - the ECO stage's own check, top ``routing`` and ``lvs`` checks (run r16)
+   * - P7
+     - Nothing times the ECO's result before the final stage, although its cells are legalized up to 60 by 100 um away.
+     - medium
+     - None in the stage: the final stage reports timing on the extracted layout and sign-off judges it.
+     - top ``slack`` and ``electrical`` checks (run r16)
+   * - P8
+     - Three of the four revised groups (lane ``bc_credit`` and ``scan_in``, update ``bc_*``) are already met by the routed partitions (by 29.3, 15.2 and 13.7 ps at FF), so their flat hold rests on the top alone, which repaired hold with 5 ps of margin.
+     - medium
+     - The top's tree places each partition's registers by their own mean latency with no lead, and the ECO repairs hold with 10 ps of margin.
+     - flat timing (record f02)
+   * - P9
+     - A clock lead of 12 ps took hold from the partitions' outputs into channel registers, the ports that missed in record f01, and gave it to inputs that kept 37 ps or more.
+     - low
+     - The lead is 0.
+     - flat timing (record f02)
+   * - P10
+     - The registers' latency is taken with an ideal slew on ``clk``, while the top drives the pin through a BUFx2. A 30 ps slew moves the update partition's figure from 69.0 to 74.1 ps at FF.
+     - low
+     - None: the 5 ps lie inside the 10 ps hold margin.
+     - flat timing (record f02)
+   * - P11
+     - The placed views were written without the latency figure, so a top built on them would stop at its tree, or read a stale figure.
+     - low
+     - Every view stage writes the figure, 0 before the tree.
+     - ``make flow-lfib_top`` on placed views (not run)
+   * - P12
+     - In the west margin, where 675 header and AHB pins enter on M6, stacks on every rail of both nets leave no M6 track that crosses both stack columns.
+     - low
+     - There a stack stands on every other rail of its net, and the VDD and VSS stacks share their rows, which leaves about 0.52 um of free M6 tracks in every 1.08 um.
+     - top ``routing`` check (run r16)
 
 Notes adopted with these findings: throughput is measured over whole
 multiples of 16 cycles, because 3.75 is met only as an equality at a

@@ -721,8 +721,31 @@ update     AHB inputs, ``hresetn``                               hclk   1030 ps
 update     AHB outputs                                           hclk                1030 ps
 update     ``rst_n``                                             clk    200 ps
 update     ``bc_valid``, ``bc_table``, ``bc_addr``, ``bc_data``  clk                 200 ps
-update     ``bc_credit[3:0]``                                    clk    350 ps
+update     ``bc_credit[3:0]``                                    clk    400 ps
 =========  ====================================================  =====  ===========  ============
+
+The one revision came from the flat timing of run r15 (record f01). It
+changes only minimum delays, because every maximum kept at least 71 ps of
+flat setup slack. Each port whose worst instance kept less than 10 ps of
+flat hold slack had its minimum lowered by the rest of those 10 ps, rounded
+up to 5 ps, and a group of ports shares the largest such step. The 10 ps
+cover the difference between a partition timed alone and timed flat.
+
+=========  ====================================================  ===========  ===========  ==================
+Partition  Ports                                                 Worst flat   Minimum      Minimum after
+                                                                 hold (f01)   before       the revision
+=========  ====================================================  ===========  ===========  ==================
+lane       ``req_valid``, ``req_fec``, ``req_key``, ``req_tag``  -4.8 ps      0 ps         -15 ps (input)
+lane       ``scan_in``                                           +5.6 ps      0 ps         -5 ps (input)
+lane       ``bc_credit``                                         -0.5 ps      0 ps         -15 ps (output)
+update     ``bc_valid``, ``bc_table``, ``bc_addr``, ``bc_data``  -24.3 ps     0 ps         -35 ps (output)
+=========  ====================================================  ===========  ===========  ==================
+
+The routed partitions met three of the four revised minimums as they stood,
+at FF by 29.3 ps (lane ``bc_credit``), 15.2 ps (lane ``scan_in``) and
+13.7 ps (update ``bc_*``), so flat hold on these ports rests on the top. Its broadcast hold misses in record f01 came from the top's
+clock tree, which placed the partition's registers by its timing model's
+clock tree paths (section Clocks).
 
 Clocks
 ======
@@ -751,11 +774,19 @@ from its south pin through the spine to about 1,900 flops (about 1,200 in
 the pipeline and 650 in the write buffer, an estimate) and nine SRAM clock
 pins. The update partition has a ``clk`` tree of the same form and a small
 ``hclk`` tree at its west edge. The top's ``clk`` tree drives the five
-partition clock pins, the channel registers and the synchronizer. It takes
-each partition's insertion delay from its timing model as the latency at the
-pin, so that a channel register and the partition register it feeds see a
-small skew, which the flat run measures. At the top ``hclk`` reaches only
-``u_update``.
+partition clock pins, the channel registers and the synchronizer. Delay
+buffers ahead of each partition clock pin place the partition's registers
+at the mean arrival of the top's registers at the fast corner, so
+that a channel register and the partition register it feeds see a small
+skew, which the flat run measures. The partition's register latency is the
+mean clock latency of its registers at each corner, which the partition's
+flow writes beside each timing view (``abstract/LEVEL_CORNER.clock``). The
+first tree took the mean of the view's shortest and longest clock tree
+paths instead, which also reach the SRAMs' clock pins: for the update
+partition that gave 104.9 ps at FF where its registers lie 69.0 ps
+behind the pin, so the top clocked them 36 ps early and its stage 0
+registers missed hold by up to 24.3 ps in flat timing (record f01). At the
+top ``hclk`` reaches only ``u_update``.
 
 Power grid
 ==========
@@ -778,6 +809,24 @@ first routed top (run r12). M8 and M9 carry 0.4 ohm a square, so their
 straps are as wide and as close as the deck allows (2 um wide and 1 um
 apart, 2.0 um being its widest), a VDD and VSS pair every 6 um, where the
 first top grid had 1.6 um straps every 20 um.
+
+The partitions' M7 grids stop at the partitions' edges, and the top's own
+grid has no M5 or M6 straps in the north and south margins (4 um) above and
+below the partitions, where the request and result pins stand on M5. The cells there, port buffers and the
+clock tree's root, drew their current along the M1 and M2 rails from the
+channels, and dropped up to 2.36% (run r15). So each full-width (0.544 um)
+partition M7 strap continues to the core's north and south edges, and so
+does each full-width M7 strap of the west and east margins whose track
+holds no M7 of the other rail, each extension joined to the M8 straps of
+its rail that it crosses.
+In all four margins, each M7 strap is joined to every rail of its net that
+it crosses by a stack of the same vias that join the rails to M5 and M6 in
+the channels, except within 0.8 um of the die's edge and where a pin,
+another grid shape or a via comes within 0.1 um of a pad on the same
+layer. In the west and east margins, where the header and AHB pins enter on
+M6, a stack stands on every other rail of its net only, and the VDD and VSS
+stacks share their rows, so that some 0.52 um of M6 tracks in every 1.08 um
+cross both stack columns.
 
 The chip's supply bumps are modeled as a 40 um array over the block,
 centered on the die, with VDD and VSS alternating along its rows and

@@ -1,6 +1,6 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 
-read_db 5_3_detail_route.odb
+read_db 5_4_eco.odb
 
 # The blockages over the partitions only steered the top's own routers, so the final database keeps none. The
 # wires are then judged against the partitions' own shapes, in their views and in the merged GDS.
@@ -15,4 +15,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-write_db 5_4_fill.odb
+write_db 5_5_fill.odb

@@ -1,7 +1,7 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(TOP_FLOW)/corners.tcl
 
-read_corners 5_4_fill
+read_corners 5_5_fill
 read_built_constraints
 
 # database, layout and netlist

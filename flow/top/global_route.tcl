@@ -49,6 +49,20 @@ global_route -end_incremental -allow_congestion -congestion_report_file reports/
 partitions_as BLOCK
 
 estimate_parasitics -global_routing
+report_stage global_route_hold
+
+# Legalizing the hold buffers moved some of them far from their paths, and one header input lost 166 ps of setup
+# there (run r15), so setup is repaired once more on the new routes, with hold kept, and its cells legalized in turn.
+partitions_as COVER
+global_route -start_incremental
+partitions_as BLOCK
+repair_timing -setup -skip_last_gasp
+detailed_placement -max_displacement {20 20}
+partitions_as COVER
+global_route -end_incremental -allow_congestion -congestion_report_file reports/congestion_setup.rpt
+partitions_as BLOCK
+
+estimate_parasitics -global_routing
 report_stage global_route
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -scenes FF > reports/global_route_hold.txt
 report_design_area

@@ -83,6 +83,247 @@ foreach master [dict keys $partition_masters] {
 
 pdngen
 
+# margin feeds
+# The partitions' M7 grids end at their north and south edges, so the cells in the margins beyond them, port
+# buffers and the clock tree's root, drew their current along the M1 and M2 rails from the channels, and these
+# dropped up to 2.36% there (run r15). Each full-width partition M7 strap is carried on to the core's edges, and so
+# is each full-width M7 strap of the west and east margins whose track holds no M7 of the other net; each extension
+# is joined to the M8 straps of its net that it crosses. In every margin each such strap is then joined to the
+# rails of its net by stacks of the vias that the channel grid uses, where no pin, grid shape or via stands within
+# 0.1 um of a pad on the same layer, and not within 0.8 um of the die's edge. In the west and east margins, where
+# the header and AHB pins enter on M6, a stack stands on every other rail of its net only, and the VDD and VSS
+# stacks share their rows, so that M6 tracks stay free across both columns between them.
+proc margin_feeds {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set vias {}
+  foreach via [$block getVias] {
+    dict set vias [$via getName] $via
+  }
+  set stack_names {VIA23_1_3_36_36 VIA34_1_2_58_52 VIA45_1_2_58_58 via5_6_120_288_1_2_58_322 via6_7_544_288_4_7_78_78}
+  foreach name [concat $stack_names via7_8_544_2000_26_7_78_78] {
+    if {![dict exists $vias $name]} {
+      error "margin feeds: the grid has no via $name"
+    }
+  }
+  set strap_width [expr {round(0.544 * $units)}]
+  set row_height [expr {round(0.27 * $units)}]
+  set halo [expr {round($::env(PARTITION_HALO) * $units)}]
+  set keepout [expr {round(0.8 * $units)}]
+  set clearance [expr {round(0.1 * $units)}]
+  # half the width and height of the stack's pads on each layer, with the clearance
+  set pads {}
+  foreach {layer half_x half_y} {M3 0.050 0.017 M4 0.060 0.023 M5 0.060 0.144 M6 0.272 0.144 M7 0.272 0.144} {
+    dict set pads $layer [list [expr {round($half_x * $units) + $clearance}] [expr {round($half_y * $units) + $clearance}]]
+  }
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend partitions [$inst getBBox]
+    }
+  }
+  set row_x0 [expr {[tcl::mathfunc::min {*}[lmap box $partitions {$box xMin}]] - $halo}]
+  set row_x1 [expr {[tcl::mathfunc::max {*}[lmap box $partitions {$box xMax}]] + $halo}]
+  set row_y0 [expr {[tcl::mathfunc::min {*}[lmap box $partitions {$box yMin}]] - $halo}]
+  set row_y1 [expr {[tcl::mathfunc::max {*}[lmap box $partitions {$box yMax}]] + $halo}]
+
+  # grid shapes: rails, M7 and M8 straps by net, and every shape, via pad and pin on M3 to M7 as obstacles
+  set obstacles {}
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    dict set rails $net_name {}
+    dict set straps $net_name {}
+    dict set m8 $net_name {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $net_name]
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          foreach layer [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
+            dict lappend obstacles $layer $rect
+          }
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        dict lappend obstacles $layer $rect
+        if {$layer eq "M2" && [$box getDX] > [$box getDY]} {
+          dict lappend rails $net_name $rect
+        } elseif {$layer eq "M7" && [$box getDY] > [$box getDX]} {
+          dict lappend straps $net_name $rect
+        } elseif {$layer eq "M8" && [$box getDX] > [$box getDY]} {
+          dict lappend m8 $net_name $rect
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend obstacles [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] pin]
+      }
+    }
+  }
+  # obstacles on M3 to M7 in 1 um bins of y
+  set bins {}
+  proc add_obstacle {layer rect} {
+    upvar bins bins pads pads units units
+    lassign $rect x0 y0 x1 y1
+    set reach [lindex [dict get $pads $layer] 1]
+    for {set bin [expr {($y0 - $reach) / $units}]} {$bin <= ($y1 + $reach) / $units} {incr bin} {
+      dict lappend bins $layer,$bin $rect
+    }
+  }
+  foreach layer {M3 M4 M5 M6 M7} {
+    if {[dict exists $obstacles $layer]} {
+      foreach rect [dict get $obstacles $layer] {
+        add_obstacle $layer $rect
+      }
+    }
+  }
+  proc clear_of {layer xc yc net_name same_net} {
+    upvar bins bins pads pads units units
+    lassign [dict get $pads $layer] half_x half_y
+    set key $layer,[expr {$yc / $units}]
+    if {![dict exists $bins $key]} {
+      return 1
+    }
+    foreach rect [dict get $bins $key] {
+      lassign $rect ox0 oy0 ox1 oy1 owner
+      if {!$same_net && $owner eq $net_name} {
+        continue
+      }
+      if {$ox0 < $xc + $half_x && $ox1 > $xc - $half_x && $oy0 < $yc + $half_y && $oy1 > $yc - $half_y} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  # straps to carry on: full width, and in a partition or in a track that holds no M7 of the other net
+  set feeds {}
+  set new_m7 {}
+  foreach net_name {VDD VSS} {
+    set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+    dict set feeds $net_name {}
+    foreach strap [dict get $straps $net_name] {
+      lassign $strap x0 y0 x1 y1
+      if {$x1 - $x0 < $strap_width} {
+        continue
+      }
+      set partition_strap 0
+      foreach part $partitions {
+        if {$x0 >= [$part xMin] && $x1 <= [$part xMax]} {
+          set partition_strap 1
+        }
+      }
+      set margin_strap [expr {$x1 < $row_x0 || $x0 > $row_x1}]
+      if {!$partition_strap && !$margin_strap} {
+        continue
+      }
+      set free 1
+      foreach rect [dict get $obstacles M7] {
+        lassign $rect ox0 oy0 ox1 oy1 owner
+        if {$owner ne $net_name && $ox0 < $x1 + $clearance && $ox1 > $x0 - $clearance} {
+          set free 0
+        }
+      }
+      if {$free} {
+        dict lappend feeds $net_name $strap
+      }
+    }
+  }
+
+  set counts {extensions 0 stacks 0 m8 0 skipped 0}
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach strap [dict get $feeds $net_name] {
+      lassign $strap x0 y0 x1 y1
+      set xc [expr {($x0 + $x1) / 2}]
+      foreach {lo hi} [list [$core yMin] $y0 $y1 [$core yMax]] {
+        if {$hi - $lo <= 0} {
+          continue
+        }
+        odb::dbSBox_create $swire [$tech findLayer M7] $x0 $lo $x1 $hi STRIPE
+        add_obstacle M7 [list $x0 $lo $x1 $hi $net_name]
+        lappend new_m7 [list $x0 $lo $x1 $hi $net_name]
+        dict incr counts extensions
+        foreach strap8 [dict get $m8 $net_name] {
+          lassign $strap8 mx0 my0 mx1 my1
+          if {$mx0 > $x0 || $mx1 < $x1 || $my0 < $lo || $my1 > $hi} {
+            continue
+          }
+          odb::dbSBox_create $swire [dict get $vias via7_8_544_2000_26_7_78_78] $xc [expr {($my0 + $my1) / 2}] STRIPE
+          dict incr counts m8
+        }
+      }
+      # stacks from the rails, in the margins
+      set side_margin [expr {$x1 < $row_x0 || $x0 > $row_x1}]
+      foreach rail [dict get $rails $net_name] {
+        lassign $rail rx0 ry0 rx1 ry1
+        set yc [expr {($ry0 + $ry1) / 2}]
+        if {$rx0 > $xc || $rx1 < $xc} {
+          continue
+        }
+        if {$yc - [$die yMin] < $keepout || [$die yMax] - $yc < $keepout ||
+            $xc - [$die xMin] < $keepout || [$die xMax] - $xc < $keepout} {
+          continue
+        }
+        if {!($yc < $row_y0 || $yc > $row_y1 || $side_margin)} {
+          continue
+        }
+        if {$side_margin && (round(double($yc) / $row_height) % 4) != ($net_name eq "VDD" ? 0 : 1)} {
+          continue
+        }
+        set clear 1
+        foreach layer {M3 M4 M5 M6} {
+          if {![clear_of $layer $xc $yc $net_name 1]} {
+            set clear 0
+          }
+        }
+        if {![clear_of M7 $xc $yc $net_name 0]} {
+          set clear 0
+        }
+        if {!$clear} {
+          dict incr counts skipped
+          continue
+        }
+        foreach name $stack_names {
+          odb::dbSBox_create $swire [dict get $vias $name] $xc $yc STRIPE
+        }
+        foreach layer {M3 M4 M5 M6} {
+          lassign [dict get $pads $layer] half_x half_y
+          set half_x [expr {$half_x - $clearance}]
+          set half_y [expr {$half_y - $clearance}]
+          add_obstacle $layer [list [expr {$xc - $half_x}] [expr {$yc - $half_y}] [expr {$xc + $half_x}] [expr {$yc + $half_y}] $net_name]
+        }
+        dict incr counts stacks
+      }
+    }
+  }
+
+  # no new M7 of one net may come within 0.072 um of M7 of the other
+  set spacing [expr {round(0.072 * $units)}]
+  foreach rect $new_m7 {
+    lassign $rect x0 y0 x1 y1 net_name
+    foreach other [concat [dict get $obstacles M7] $new_m7] {
+      lassign $other ox0 oy0 ox1 oy1 owner
+      if {$owner ne $net_name && $owner ne "pin" && $ox0 < $x1 + $spacing && $ox1 > $x0 - $spacing && $oy0 < $y1 + $spacing && $oy1 > $y0 - $spacing} {
+        error "margin feeds: $net_name M7 at ([expr {$x0 / double($units)}], [expr {$y0 / double($units)}]) meets $owner"
+      }
+    }
+  }
+  puts "margin feeds: [dict get $counts extensions] M7 extensions, [dict get $counts m8] vias to M8,\
+ [dict get $counts stacks] via stacks to the rails, [dict get $counts skipped] left out beside other grid shapes"
+}
+margin_feeds
+
 # grid checks
 foreach net {VDD VSS} {
   check_power_grid -net $net

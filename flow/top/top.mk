@@ -15,10 +15,13 @@ TOP_GRID_SETTINGS = STRAP_PITCH_M7=10.8 STRAP_PITCH_M8=6 STRAP_PITCH_M9=6
 TOP_PLACE_SETTINGS = PLACE_DENSITY=0.55 SCAN_FIRST_CHAIN=11
 
 # clock tree
-TOP_CTS_SETTINGS = CLOCK_LEAD=12
+TOP_CTS_SETTINGS = CLOCK_LEAD=0
 
 # routing
 TOP_ROUTE_SETTINGS = ROUTE_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_ITERATIONS=64
+
+# ECO on the routed top: margins of slew and capacitance on extracted wires, and of hold
+TOP_ECO_SETTINGS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=10
 
 # scan chains by clock
 SCAN_CHAINS_lfib_top := clk clk
@@ -26,6 +29,7 @@ SCAN_CHAINS_lfib_top := clk clk
 # partition views, read at the slow corner
 top_partition_lefs = $(foreach level,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(level)/abstract/$(level).lef)
 top_partition_libs = $(foreach level,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(level)/abstract/$(level)_$(1).lib)
+top_partition_clocks = $(foreach level,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(level)/abstract/$(level)_$(1).clock)
 
 # partitions' routed layouts, and the streams that the top's GDS is merged from
 top_partition_gds = $(foreach level,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(level)/6_final.gds)
@@ -36,7 +40,8 @@ top_environment = $(call flow_environment,lfib_top) TOP_FLOW=$(TOP_FLOW) \
   LIB_FILES_SS="$(call corner_lib_files,SS) $(call top_partition_libs,ss)" \
   LIB_FILES_TT="$(call corner_lib_files,TT) $(call top_partition_libs,tt)" \
   LIB_FILES_FF="$(call corner_lib_files,FF) $(call top_partition_libs,ff)" \
-  $(TOP_FLOORPLAN_SETTINGS) $(TOP_GRID_SETTINGS) $(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS)
+  $(TOP_FLOORPLAN_SETTINGS) $(TOP_GRID_SETTINGS) $(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS) \
+  $(TOP_ECO_SETTINGS)
 
 # $(1) script, $(2) extra environment, $(3) log suffix
 top_stage = env $(top_environment) $(2) openroad -exit -no_init -threads $(FLOW_THREADS) $(1) \
@@ -84,7 +89,8 @@ $(eval $(call flow_stage,lfib_top,5_timing,4_2_place_detail,$(FLOW_SCRIPTS)/timi
   $(call top_stage,$(FLOW_SCRIPTS)/timing.tcl,MODE=shift,_shift)))
 
 $(eval $(call flow_stage,lfib_top,5_1_cts,4_2_place_detail,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl \
-  $(FLOW_ROOT)/constraints/lfib_top.sdc $(call top_partition_libs,ss) $(call top_partition_libs,ff),$(TOP_CTS_SETTINGS),5_1_cts.odb,\
+  $(FLOW_ROOT)/constraints/lfib_top.sdc $(call top_partition_libs,ss) $(call top_partition_libs,ff) \
+  $(call top_partition_clocks,ss) $(call top_partition_clocks,ff),$(TOP_CTS_SETTINGS),5_1_cts.odb,\
   $(call top_stage,$(TOP_FLOW)/cts.tcl)))
 
 $(eval $(call flow_stage,lfib_top,5_2_global_route,5_1_cts,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/corners.tcl,$(TOP_ROUTE_SETTINGS),\
@@ -95,15 +101,25 @@ $(eval $(call flow_stage,lfib_top,5_3_detail_route,5_2_global_route,$(TOP_FLOW)/
   5_3_detail_route.odb,\
   $(call top_stage,$(TOP_FLOW)/detail_route.tcl)))
 
-$(eval $(call flow_stage,lfib_top,5_4_fill,5_3_detail_route,$(TOP_FLOW)/fill.tcl,,5_4_fill.odb,\
+# The ECO times the routed wires as extracted, in a session apart, since extraction drops the router's patches.
+$(eval $(call flow_stage,lfib_top,5_4_eco,5_3_detail_route,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl \
+  $(FLOW_ROOT)/constraints/lfib_top.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS),5_4_eco.odb,\
+  $(call top_stage,$(FLOW_SCRIPTS)/extract.tcl,SOURCE=5_3_detail_route) && $(call top_stage,$(TOP_FLOW)/eco.tcl)))
+
+$(eval $(call flow_stage,lfib_top,5_5_fill,5_4_eco,$(TOP_FLOW)/fill.tcl,,5_5_fill.odb,\
   $(call top_stage,$(TOP_FLOW)/fill.tcl)))
 
-$(eval $(call flow_stage,lfib_top,6_final,5_4_fill,$(TOP_FLOW)/final.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/layout_picture.py \
+$(eval $(call flow_stage,lfib_top,6_final,5_5_fill,$(TOP_FLOW)/final.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/layout_picture.py \
   $(call top_partition_gds),,6_final.gds,\
   $(call top_stage,$(TOP_FLOW)/final.tcl) && $(top_stream) && $(top_picture)))
 
+# the top's own views for chip integration, a session for each corner
+$(eval $(call flow_stage,lfib_top,abstract_final,6_final,$(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/load.tcl \
+  $(FLOW_ROOT)/constraints/lfib_top.sdc,,abstract/lfib_top.lef,\
+  $(foreach corner,SS TT FF,$(call top_stage,$(FLOW_SCRIPTS)/abstract.tcl,SOURCE=6_final CORNER=$(corner),_$(corner)) &&) true))
+
 .PHONY: flow-lfib_top
-flow-lfib_top: flow-lfib_top-5_timing flow-lfib_top-6_final
+flow-lfib_top: flow-lfib_top-5_timing flow-lfib_top-6_final flow-lfib_top-abstract_final
 
 # floorplan and scan targets of every level, on the placed databases
 .PHONY: check-targets

@@ -1,0 +1,139 @@
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(TOP_FLOW)/corners.tcl
+
+# ECO on the routed top, timed on its own extracted parasitics
+# The estimates of the global routes missed what extraction finds on the wires that cross a partition, where no
+# repeater can stand: slew at the slow corner on the broadcast wires across u_lane0 and the header wires across
+# u_update, and setup where legalized hold buffers lengthened a header input (run r15). Here repair reads the
+# routed wires, and only the nets that it changes are routed again.
+read_corners 5_3_detail_route
+foreach corner {SS FF} {
+  read_spef -corner $corner 5_3_detail_route.spef
+}
+read_built_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+report_stage eco_before
+
+# every cell's master, place and connections before the repair
+proc signature {inst} {
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend connections [expr {$net eq "NULL" ? "-" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $connections]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [signature $inst]
+}
+
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
+set partition_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set partition_masters [[$inst getMaster] getName] [$inst getMaster]
+  }
+}
+proc partitions_as {type} {
+  dict for {name master} $::partition_masters {
+    $master setType $type
+  }
+}
+
+partitions_as COVER
+global_route -start_incremental
+partitions_as BLOCK
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+report_stage eco_repair
+
+# cells that the repair added, resized or connected anew
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [signature $inst]} {
+    dict set changed $name 1
+  }
+}
+# the nets of removed cells that remain, such as the net that a removed buffer's input and output join
+set removed_nets {}
+dict for {name entry} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    foreach net_name [lindex $entry 2] {
+      set net [$block findNet $net_name]
+      if {$net_name ne "-" && $net ne "NULL"} {
+        dict set removed_nets $net_name $net
+      }
+    }
+  }
+}
+puts "ECO: [dict size $changed] cells added, resized or connected anew; [dict size $removed_nets] nets of removed cells"
+
+# Only new and resized cells move: every other cell is locked while they are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+lock_clock_tree
+join_fences
+# Buffers that repair puts along a wire over a partition move to the nearest channel, as in the earlier stages.
+detailed_placement -max_displacement {60 100}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The wires of every net on a cell that was added, resized or moved are removed, so that the router routes
+# those nets again from their new guides and leaves every other wire as it was.
+set touched $removed_nets
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [signature $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+
+partitions_as COVER
+global_route -end_incremental -allow_congestion -congestion_report_file reports/congestion_eco.rpt
+partitions_as BLOCK
+
+if {[dict size $touched]} {
+  detailed_route -output_drc reports/eco_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
+check_antennas
+
+# Rerouting after other moves once broke untouched nets in a partition, so every signal net with more than one pin
+# must still have its wires.
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets]} {
+  error "ECO: [llength $open_nets] nets have no wires, among them [lrange $open_nets 0 9]"
+}
+
+write_db 5_4_eco.odb
