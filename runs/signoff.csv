@@ -3,18 +3,18 @@ lfib_lane,bench_cycles,9870
 lfib_lane,bench_lookup_latency_cycles,12
 lfib_lane,bench_lookups_per_cycle,4
 lfib_lane,bench_lookups_per_cycle_updating,3.9683
-lfib_lane,cell_area_um2,2241.28
+lfib_lane,cell_area_um2,2270.47
 lfib_lane,core_area_um2,11809.8
 lfib_lane,die_area_um2,12859.8
 lfib_lane,excepted_endpoints,0
 lfib_lane,exceptions,2
-lfib_lane,hold_slack_ns,0.004617
+lfib_lane,hold_slack_ns,0.003028
 lfib_lane,period_ns,1
-lfib_lane,power_mw,58.4165
-lfib_lane,setup_slack_ns,0.020124
+lfib_lane,power_mw,58.4859
+lfib_lane,setup_slack_ns,0.020075
 lfib_lane,synth_cells,10806
 lfib_lane,timed_endpoints,11543
-lfib_lane,wire_length_um,126903
+lfib_lane,wire_length_um,129877
 lfib_top,bench_cycles,9870
 lfib_top,bench_lookup_latency_cycles,12
 lfib_top,bench_lookups_per_cycle,4

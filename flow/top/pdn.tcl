@@ -86,13 +86,14 @@ pdngen
 # margin feeds
 # The partitions' M7 grids end at their north and south edges, so the cells in the margins beyond them, port
 # buffers and the clock tree's root, drew their current along the M1 and M2 rails from the channels, and these
-# dropped up to 2.36% there (run r15). Each full-width partition M7 strap is carried on to the core's edges, and so
-# is each full-width M7 strap of the west and east margins whose track holds no M7 of the other net; each extension
-# is joined to the M8 straps of its net that it crosses. In every margin each such strap is then joined to the
+# dropped up to 2.36% there (run r15). Each full-width partition M7 strap is carried on to the core's edges and
+# joined to the M8 straps of its net that it crosses. In every margin these straps, and the full-width M7 straps of
+# the west and east margins whose track holds no M7 of the other net, are then joined to the
 # rails of its net by stacks of the vias that the channel grid uses, where no pin, grid shape or via stands within
-# 0.1 um of a pad on the same layer, and not within 0.8 um of the die's edge. In the west and east margins, where
-# the header and AHB pins enter on M6, a stack stands on every other rail of its net only, and the VDD and VSS
-# stacks share their rows, so that M6 tracks stay free across both columns between them.
+# 0.1 um of a pad on the same layer, and not within 0.8 um of the die's edge. In the west and east margins a stack
+# stands on every other rail of its net, the VDD and VSS stacks sharing their rows. Beside the header and AHB pins,
+# which enter there on M6, only every fourth VDD rail gets one: stacks on every other rail of both nets blocked half
+# of the M6 tracks there, and the header wires, pushed around them, overflowed the global routes (run r16).
 proc margin_feeds {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -169,6 +170,25 @@ proc margin_feeds {} {
       }
     }
   }
+  # the span of the pins on the west and east edges, with 2 um beyond
+  set pin_spans [dict create west {0 -1} east {0 -1}]
+  foreach side {west east} {
+    set low {}
+    set high {}
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {($side eq "west" && [$box xMax] < $row_x0) || ($side eq "east" && [$box xMin] > $row_x1)} {
+            lappend low [$box yMin]
+            lappend high [$box yMax]
+          }
+        }
+      }
+    }
+    if {[llength $low]} {
+      dict set pin_spans $side [list [expr {[tcl::mathfunc::min {*}$low] - 2 * $units}] [expr {[tcl::mathfunc::max {*}$high] + 2 * $units}]]
+    }
+  }
   # obstacles on M3 to M7 in 1 um bins of y
   set bins {}
   proc add_obstacle {layer rect} {
@@ -234,7 +254,7 @@ proc margin_feeds {} {
         }
       }
       if {$free} {
-        dict lappend feeds $net_name $strap
+        dict lappend feeds $net_name [list {*}[lrange $strap 0 3] $partition_strap]
       }
     }
   }
@@ -244,10 +264,10 @@ proc margin_feeds {} {
     set net [$block findNet $net_name]
     set swire [odb::dbSWire_create $net ROUTED]
     foreach strap [dict get $feeds $net_name] {
-      lassign $strap x0 y0 x1 y1
+      lassign $strap x0 y0 x1 y1 partition_strap
       set xc [expr {($x0 + $x1) / 2}]
       foreach {lo hi} [list [$core yMin] $y0 $y1 [$core yMax]] {
-        if {$hi - $lo <= 0} {
+        if {$hi - $lo <= 0 || !$partition_strap} {
           continue
         }
         odb::dbSBox_create $swire [$tech findLayer M7] $x0 $lo $x1 $hi STRIPE
@@ -265,10 +285,11 @@ proc margin_feeds {} {
       }
       # stacks from the rails, in the margins
       set side_margin [expr {$x1 < $row_x0 || $x0 > $row_x1}]
+      set side_pins [dict get $pin_spans [expr {$x1 < $row_x0 ? "west" : "east"}]]
       foreach rail [dict get $rails $net_name] {
         lassign $rail rx0 ry0 rx1 ry1
         set yc [expr {($ry0 + $ry1) / 2}]
-        if {$rx0 > $xc || $rx1 < $xc} {
+        if {$rx0 > $xc || $rx1 < $xc || (!$partition_strap && ($yc < $y0 || $yc > $y1))} {
           continue
         }
         if {$yc - [$die yMin] < $keepout || [$die yMax] - $yc < $keepout ||
@@ -278,7 +299,12 @@ proc margin_feeds {} {
         if {!($yc < $row_y0 || $yc > $row_y1 || $side_margin)} {
           continue
         }
-        if {$side_margin && (round(double($yc) / $row_height) % 4) != ($net_name eq "VDD" ? 0 : 1)} {
+        set row [expr {round(double($yc) / $row_height)}]
+        if {$side_margin && $yc >= [lindex $side_pins 0] && $yc <= [lindex $side_pins 1]} {
+          if {$net_name ne "VDD" || $row % 8 != 0} {
+            continue
+          }
+        } elseif {$side_margin && $row % 4 != ($net_name eq "VDD" ? 0 : 1)} {
           continue
         }
         set clear 1
