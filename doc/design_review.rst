@@ -9,7 +9,7 @@ and member staging. Rows P1 to P4 are cases found in the revised top power
 grid, bump model, port buffers and M6 blockages after the first routed top
 (run r12). Rows P5 to P12 are cases found in the margin feeds of the top
 grid, the partitions' register latency, the one budget revision and the ECO
-stage of the routed top, before run r16. Bench runs are named as in ``make
+stage of the routed top, before runs r16 and r17. Bench runs are named as in ``make
 bench`` (``test=NAME``).
 
 .. list-table::
@@ -110,17 +110,17 @@ bench`` (``test=NAME``).
      - In the east margin pdngen leaves a VSS M7 strap 0.16 um wide beside a VDD strap. Both were carried to the core's edges, and the 0.544 um vias centered on the narrow one overlapped the VDD extension by 32 nm, 132 times.
      - high
      - Only full-width straps are carried on, a margin strap only where its track holds no M7 of the other net, each new shape joins the obstacles at once, and the grid stage stops on any new M7 within 0.072 um of the other net.
-     - the grid stage's own check, top ``grid``, ``drc`` and ``lvs`` checks (run r16)
+     - the grid stage's own check, top ``grid``, ``drc`` and ``lvs`` checks (run r17)
    * - P6
      - The ECO resizes, buffers and moves cells and routes the touched nets again, the same pattern that broke untouched nets in a partition (record r07).
      - high
      - The ECO stage stops when any signal net with two or more pins has no wires after the route.
-     - the ECO stage's own check, top ``routing`` and ``lvs`` checks (run r16)
+     - the ECO stage's own check, top ``routing`` and ``lvs`` checks (run r17)
    * - P7
      - Nothing times the ECO's result before the final stage, although its cells are legalized up to 60 by 100 um away.
      - medium
      - None in the stage: the final stage reports timing on the extracted layout and sign-off judges it.
-     - top ``slack`` and ``electrical`` checks (run r16)
+     - top ``slack`` and ``electrical`` checks (run r17)
    * - P8
      - Three of the four revised groups (lane ``bc_credit`` and ``scan_in``, update ``bc_*``) are already met by the routed partitions (by 29.3, 15.2 and 13.7 ps at FF), so their flat hold rests on the top alone, which repaired hold with 5 ps of margin.
      - medium
@@ -144,8 +144,8 @@ bench`` (``test=NAME``).
    * - P12
      - In the west margin, where 675 header and AHB pins enter on M6, stacks on every rail of both nets leave no M6 track that crosses both stack columns.
      - low
-     - There a stack stands on every other rail of its net, and the VDD and VSS stacks share their rows, which leaves about 0.52 um of free M6 tracks in every 1.08 um.
-     - top ``routing`` check (run r16)
+     - Beside the side pins a stack stands only on every fourth VDD rail. Run r16, with stacks on every other rail of both nets there, overflowed its global routes beside ``u_update`` and was stopped, which showed the case.
+     - top global route and ``routing`` check (run r17)
 
 Notes adopted with these findings: throughput is measured over whole
 multiples of 16 cycles, because 3.75 is met only as an equality at a

@@ -811,22 +811,23 @@ apart, 2.0 um being its widest), a VDD and VSS pair every 6 um, where the
 first top grid had 1.6 um straps every 20 um.
 
 The partitions' M7 grids stop at the partitions' edges, and the top's own
-grid has no M5 or M6 straps in the north and south margins (4 um) above and
-below the partitions, where the request and result pins stand on M5. The cells there, port buffers and the
-clock tree's root, drew their current along the M1 and M2 rails from the
-channels, and dropped up to 2.36% (run r15). So each full-width (0.544 um)
-partition M7 strap continues to the core's north and south edges, and so
-does each full-width M7 strap of the west and east margins whose track
-holds no M7 of the other rail, each extension joined to the M8 straps of
-its rail that it crosses.
-In all four margins, each M7 strap is joined to every rail of its net that
-it crosses by a stack of the same vias that join the rails to M5 and M6 in
-the channels, except within 0.8 um of the die's edge and where a pin,
-another grid shape or a via comes within 0.1 um of a pad on the same
-layer. In the west and east margins, where the header and AHB pins enter on
-M6, a stack stands on every other rail of its net only, and the VDD and VSS
-stacks share their rows, so that some 0.52 um of M6 tracks in every 1.08 um
-cross both stack columns.
+grid has no M5 or M6 straps in the north and south margins (4 um) above
+and below the partitions, where the request and result pins stand on M5.
+The cells there, port buffers and the clock tree's root, drew their
+current along the M1 and M2 rails from the channels, and dropped up to
+2.36% (run r15). So each full-width (0.544 um) partition M7 strap
+continues to the core's north and south edges and is joined to the M8
+straps of its rail that it crosses. These extensions and the full-width M7
+straps of the west and east margins are joined to the rails of their net
+by stacks of the same vias that join the rails to M5 and M6 in the
+channels, except within 0.8 um of the die's edge and where a pin, another
+grid shape or a via comes within 0.1 um of a pad on the same layer. Above
+and below the partitions every rail of the net gets a stack. In the west
+and east margins a stack stands on every other rail of its net, the VDD
+and VSS stacks sharing their rows, and beside the side pins, which enter on
+M6, only every fourth VDD rail gets one. Stacks on every other rail of both
+nets there took half of the M6 tracks that the header wires need, and the
+global routes overflowed beside ``u_update`` (run r16).
 
 The chip's supply bumps are modeled as a 40 um array over the block,
 centered on the die, with VDD and VSS alternating along its rows and

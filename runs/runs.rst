@@ -182,6 +182,16 @@ Figures that rest on the typical-only SRAM views are estimates.
      -
      -
      - port budgets and flat slack (record f01)
+   * - r16
+     - lfib_top
+     - margin feeds with stacks on every other rail in the west and east margins, tree balanced on the partitions' register latency, no clock lead, ECO stage
+     - global route
+     - -383.5
+     - -3,335.7
+     - -95.9 (SS)
+     - 40 gcells beside ``u_update``
+     - not run
+     - stopped: the stacks beside the west pins took half of the M6 tracks there, and the header wires overflowed (record r17)
    * - s01
      - lfib_lane
      - whole sign-off run with --record
@@ -202,6 +212,26 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 0
      - SIGNOFF PASS, 28 checks
+   * - s03
+     - lfib_lane
+     - minimum budgets revised once from record f01, whole flow on 6 threads, whole sign-off run with --record
+     - sign-off
+     - +20.1
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 checks
+   * - s04
+     - lfib_update
+     - minimum budgets revised once from record f01 (met as before), whole sign-off run with --record
+     - sign-off
+     - +219.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 checks
    * - m01
      - lfib_top
      - first mutant draw on the passing bench
