@@ -116,8 +116,10 @@ partitions_as COVER
 global_route -end_incremental -allow_congestion -congestion_report_file reports/congestion_eco.rpt
 partitions_as BLOCK
 
+# The full route ends with some 20 markers against the top's own M6 blockages beside the partitions' pin columns,
+# which the fill stage drops, and no pass removes them, so the ECO's route stops after 20 passes.
 if {[dict size $touched]} {
-  detailed_route -output_drc reports/eco_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  detailed_route -output_drc reports/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
 }
 check_antennas
 
