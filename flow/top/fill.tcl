@@ -1,10 +1,110 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 
 read_db 5_4_eco.odb
+set block [ord::get_db_block]
+
+# threshold voltage swaps on the extracted ECO
+# The ECO's own route moved some header inputs past their setup, and left a few drivers over the slew limit
+# (run r17). A swap between the L, R and SL twins of a cell changes the implant alone, so every wire stays as
+# routed. The swaps are chosen in a session of its own, since extraction drops the router's patches from the
+# session that runs it.
+set chooser [open swap_chooser.tcl w]
+puts $chooser {
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(TOP_FLOW)/corners.tcl
+read_corners 5_4_eco
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
+write_spef 5_4_eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner 5_4_eco.spef
+}
+read_built_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+report_stage swaps_before
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# setup
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap
+
+# slew: each driver of a pin over the limit takes its SL twin
+report_check_types -max_slew -violators > reports/swaps_slew.txt
+set report [open reports/swaps_slew.txt]
+while {[gets $report line] >= 0} {
+  if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    continue
+  }
+  if {[get_property $pin direction] ne "output"} {
+    set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  }
+  if {[llength $pin] != 1} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set twin [regsub {_(L|R)$} [[$inst getMaster] getName] {_SL}]
+  if {$twin ne [[$inst getMaster] getName] && [[ord::get_db] findMaster $twin] ne "NULL"} {
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+  }
+}
+close $report
+report_stage swaps_after
+
+set swaps [open reports/fill_swaps.txt w]
+foreach inst [$block getInsts] {
+  set old [dict get $masters [$inst getName]]
+  set new [[$inst getMaster] getName]
+  if {$new eq $old} {
+    continue
+  }
+  if {[regsub {_(L|R|SL)$} $old {}] ne [regsub {_(L|R|SL)$} $new {}]} {
+    error "[$inst getName] went from $old to $new, which needs new wires"
+  }
+  puts $swaps [list [$inst getName] $new]
+}
+close $swaps
+}
+close $chooser
+exec openroad -exit -no_init -threads 4 swap_chooser.tcl > logs/swap_chooser.log 2>@1
+
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+set swaps [open reports/fill_swaps.txt]
+set count 0
+while {[gets $swaps line] >= 0} {
+  lassign $line name master
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  incr count
+}
+close $swaps
+set still_routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr still_routed
+  }
+}
+if {$still_routed != $routed} {
+  error "[expr {$routed - $still_routed}] nets lost their wires in the swaps"
+}
+puts "$count threshold voltage swaps"
 
 # The blockages over the partitions only steered the top's own routers, so the final database keeps none. The
 # wires are then judged against the partitions' own shapes, in their views and in the merged GDS.
-set block [ord::get_db_block]
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
