@@ -85,9 +85,9 @@ Hand-off views
 
 ``make handoff`` builds every level and copies its views into
 ``build/handoff/LEVEL/``, for ``lfib_lane``, ``lfib_update`` and ``lfib_top``.
-A missing view stops it. The top is routed (run r15) but has no LEF or
-Liberty view of its own yet, so only the two partitions' folders are
-complete today.
+A missing view stops it. Each view is written from the final layout (the
+top's from run r17), and each timing view in a session of its own, from
+the SDC without driving cells.
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +107,11 @@ complete today.
    * - netlist
      - ``LEVEL.v``
      - gate-level netlist with the scan chains stitched
+   * - clock latency
+     - ``LEVEL_ss.clock``, ``LEVEL_tt.clock``, ``LEVEL_ff.clock``
+     - mean clock latency of the level's registers behind its ``clk`` pin at each corner, with an ideal slew at the pin, from which its port budgets count (for the top, its own registers)
    * - SPEF
-     - ``LEVEL.spef``
+     - ``LEVEL.spef``; the top ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - extracted parasitics (one rule set serves every corner)
    * - SDC
      - ``LEVEL.sdc``, ``LEVEL_shift.sdc``

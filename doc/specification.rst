@@ -731,19 +731,22 @@ flat hold slack had its minimum lowered by the rest of those 10 ps, rounded
 up to 5 ps, and a group of ports shares the largest such step. The 10 ps
 cover the difference between a partition timed alone and timed flat.
 
-=========  ====================================================  ===========  ===========  ==================
-Partition  Ports                                                 Worst flat   Minimum      Minimum after
-                                                                 hold (f01)   before       the revision
-=========  ====================================================  ===========  ===========  ==================
-lane       ``req_valid``, ``req_fec``, ``req_key``, ``req_tag``  -4.8 ps      0 ps         -15 ps (input)
-lane       ``scan_in``                                           +5.6 ps      0 ps         -5 ps (input)
-lane       ``bc_credit``                                         -0.5 ps      0 ps         -15 ps (output)
-update     ``bc_valid``, ``bc_table``, ``bc_addr``, ``bc_data``  -24.3 ps     0 ps         -35 ps (output)
-=========  ====================================================  ===========  ===========  ==================
+=========  ====================================================  ===========  ===========  ===============  ===========
+Partition  Ports                                                 Worst flat   Minimum      Minimum after    Worst flat
+                                                                 hold (f01)   before       the revision     hold (f02)
+=========  ====================================================  ===========  ===========  ===============  ===========
+lane       ``req_valid``, ``req_fec``, ``req_key``, ``req_tag``  -4.8 ps      0 ps         -15 ps (input)   +11.6 ps
+lane       ``scan_in``                                           +5.6 ps      0 ps         -5 ps (input)    +9.8 ps
+lane       ``bc_credit``                                         -0.5 ps      0 ps         -15 ps (output)  +7.8 ps
+update     ``bc_valid``, ``bc_table``, ``bc_addr``, ``bc_data``  -24.3 ps     0 ps         -35 ps (output)  -6.8 ps
+=========  ====================================================  ===========  ===========  ===============  ===========
 
 The routed partitions met three of the four revised minimums as they stood,
 at FF by 29.3 ps (lane ``bc_credit``), 15.2 ps (lane ``scan_in``) and
-13.7 ps (update ``bc_*``), so flat hold on these ports rests on the top. Its broadcast hold misses in record f01 came from the top's
+13.7 ps (update ``bc_*``), so flat hold on these ports rests on the top.
+After the revision, flat timing on run r17 still misses hold on four
+``bc_data`` bits of the update partition at FF by up to 6.8 ps, where the
+top's registers of ``u_broadcast_stage0`` capture them (record f02). Its broadcast hold misses in record f01 came from the top's
 clock tree, which placed the partition's registers by its timing model's
 clock tree paths (section Clocks).
 

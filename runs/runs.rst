@@ -192,6 +192,26 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 40 gcells beside ``u_update``
      - not run
      - stopped: the stacks beside the west pins took half of the M6 tracks there, and the header wires overflowed (record r17)
+   * - r17
+     - lfib_top
+     - as r16 with stacks beside the side pins on every fourth VDD rail only, 14 threads throughout, ECO stage and threshold voltage swaps
+     - sign-off
+     - +23.0
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 (16 router markers against the dropped blockages)
+     - SIGNOFF OPEN; electrical open (17 slew pins), slack and ir pass (record r17)
+   * - f02
+     - all
+     - flat timing across the levels on run r17, after the one budget revision
+     - flat timing
+     - -19.2
+     - -39.2
+     - -6.8 (FF)
+     -
+     -
+     - port budgets and flat slack before and after (record f02)
    * - s01
      - lfib_lane
      - whole sign-off run with --record
