@@ -90,6 +90,11 @@ One check is still open:
        them, and its reroute moved the wires. The SL twins of the fill
        stage took the count from about 30 to 17.
 
+With the pending list brought up to this one, a second whole run gave::
+
+    SIGNOFF OPEN lfib_top (not signed off): 29 passed; open: electrical;
+    not applicable: frozen, antenna, rebuilt, faults
+
 The summed IR drop at the partitions' pins is 2.06% at most (``make
 ir-sum``), scan shifts through all 13 chains of the final netlist, and the
 SLVT share of the top's own cells is 1.2%. The ECO test run on the

@@ -201,7 +201,7 @@ Figures that rest on the typical-only SRAM views are estimates.
      - +5.4 (FF)
      - 0
      - 0 (16 router markers against the dropped blockages)
-     - SIGNOFF OPEN; electrical open (17 slew pins), slack and ir pass (record r17)
+     - SIGNOFF OPEN, 29 checks passed; electrical open (17 slew pins), slack and ir pass (record r17)
    * - f02
      - all
      - flat timing across the levels on run r17, after the one budget revision

@@ -20,7 +20,7 @@ The design is not signed off. Both partitions are: `signoff run` gives
 SIGNOFF PASS for `lfib_lane` and `lfib_update` (runs s03 and s04, on the
 budgets revised once from the first flat timing). The top is routed,
 streamed to GDS and has a whole sign-off run on record (run r17, SIGNOFF
-OPEN): setup, hold and IR drop now pass, and 17 pins on the header and
+OPEN with 29 checks passed): setup, hold and IR drop now pass, and 17 pins on the header and
 broadcast wires that cross the partitions are still over the slew limit.
 Flat timing across the levels still misses by 19.2 ps of setup and 6.8 ps
 of hold (record f02). What is open is listed below and in `signoff/pending`.
@@ -53,7 +53,7 @@ typical-only SRAM views are estimates.
 | SLVT share | at most 35% per level | lane 8.1%, update 11.4%, top 1.2% of its own cells | s03, s04, r17 |
 | Routing layers | partitions M1 to M6, top to M7 | as set in the flow and held by `scripts/check_targets.tcl` | r17, CI |
 | Static IR drop | 1.0% per partition, 2.0% in the top grid, 3% summed | lane 0.38%, update 0.38%; top grid 1.68% (VDD) and 1.53% (VSS); summed at the partitions' pins 2.06% at most (`make ir-sum`) (estimates, typical-only SRAM views) | s03, s04, r17 |
-| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, update PASS, top OPEN (electrical open) | s03, s04, r17 |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, update PASS, top OPEN (29 passed; electrical open) | s03, s04, r17 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | m02, r17 |
 | Coverage | 90% of lines and branches | passes at every level | sign-off `coverage` |
 | Scan chains | every flop on a chain, shift through every chain | 13 chains at the top, 2 per lane, 3 in the update; every chain shifts on the final netlists | `make scan-shift` |
