@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 20000
+cells = 6000
 
 [limits]
 ir_drop_pct = 2.0
@@ -80,3 +80,7 @@ min = 3.75
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 15
+
+[[goal]]
+figure = "die_area_um2"
+max = 75600

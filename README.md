@@ -118,11 +118,12 @@ Build results go to `build/`, which may be a link to a cache folder.
 - The die ratio is 2.3:1 against the planned 2.5:1, because the SRAM
   columns fix the height and 54% utilization and 12 um channels fix the
   width (specification, section Floorplan).
-- The partitions' cell counts (10,806 and 5,822 at synthesis) lie well
-  under the plan's 20,000 and 18,000 at the largest accepted write-buffer
-  depth. Nothing is added to reach a size. The locked planned sizes (40,000,
-  36,000 and 20,000 cells) are twice the specification's estimates; this
-  only loosens the size check and is noted, not listed as pending.
+- The first size estimates (20,000 cells a lane, 18,000 for the update
+  partition) were replaced at RTL freeze by the synthesized sizes (10,815
+  and 5,831 cells, and 2,956 for the top's own cells), which the sign-off
+  limits now plan at twice each (22,000, 12,000 and 6,000). Nothing is added
+  to reach a size. Each outline at RTL freeze is its level's area goal
+  (12,900, 11,000 and 75,600 um²).
 - Three mutants survive the sign-off draw (25, 26, 101). The reasons that no
   legal stimulus catches them are in `runs/m01_mutants.rst`; they were
   reasoned, not proved.
