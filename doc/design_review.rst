@@ -9,8 +9,10 @@ and member staging. Rows P1 to P4 are cases found in the revised top power
 grid, bump model, port buffers and M6 blockages after the first routed top
 (run r12). Rows P5 to P12 are cases found in the margin feeds of the top
 grid, the partitions' register latency, the one budget revision and the ECO
-stage of the routed top, before runs r16 and r17. Bench runs are named as in ``make
-bench`` (``test=NAME``).
+stage of the routed top, before runs r16 and r17. Rows P13 to P20 are cases
+found in the repeater plan, the partition clock drivers and the hold repair
+of the top, in run r18 up to its global route. Bench runs are named as in
+``make bench`` (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +47,7 @@ bench`` (``test=NAME``).
      - After rst_n alone the slave learns of the reset 7 to 9 ns late. Posted writes complete OKAY into a FIFO whose clk half is in reset, and stale writes are replayed or a read answer lands one read late.
      - high
      - No posted writes. A one-command handshake port whose clk half is reset only by the fabric reset answers ERROR while the sequencer is in reset.
-     - ``core_reset`` (rst_n in each cycle of a read and a write crossing, at the minimum length, access right after)
+     - ``core_reset`` (rst_n in each cycle of a read and a write crossing, at the minimum length, an access one or two hclk edges after), ``reset_sweep`` and ``power_on,seed=2`` (an access on the first hclk edge after rst_n)
    * - L2
      - A synchronizer on hresetn held the slave in reset during the address phase of a transfer started right after the release, which then completed OKAY with no effect.
      - high
@@ -146,6 +148,46 @@ bench`` (``test=NAME``).
      - low
      - Beside the side pins a stack stands only on every fourth VDD rail. Run r16, with stacks on every other rail of both nets there, overflowed its global routes beside ``u_update`` and was stopped, which showed the case.
      - top global route and ``routing`` check (run r17)
+   * - P13
+     - The reset synchronizer's fence fills the west margin from 47.98 to 71.98 um, the lowest 11.4 um of the band there, and keeps out every cell outside its group. In the first placement of run r18, 107 of the 576 header port buffers and both margin repeaters planned in those rows were legalized 4.0 to 17.1 um away, and the tree stage stopped on ``crossing_repeater_2952`` (15.3 um).
+     - high
+     - Each crossing driver joins the fence that holds its planned place. In the second placement of run r18 no west margin driver moved more than 0.92 um.
+     - the stages' check of the crossing drivers (run r18)
+   * - P14
+     - Crossing drivers that are dont_touch stop OpenROAD's repair with an error wherever it must insert a buffer ahead of one. The tree stage of run r18 stopped in ``repair_design`` on ``net4916`` (RSZ-3006), a ``scan_en`` net whose loads include the next repeater. Hold repair on the placed database of run r18 (ideal clock, 60 ps hold uncertainty at the header stage registers) stopped on ``hdr_in[199]`` (RSZ-3009), and inserted its 1193 buffers once dont_touch was cleared. Run r17 put 563 of its 2458 hold buffers on ``hdr_in`` port nets, ahead of the port buffers.
+     - high
+     - The drivers are not dont_touch. They are fixed between stages, released for each legalization and checked again, and setup repair keeps its buffers (``-skip_buffer_removal``). The specification says that repair may resize them but not remove them.
+     - tree stage of run r18, and the hold repair trial with and without dont_touch
+   * - P15
+     - Hold repair puts the delay of a header input on its port net, ahead of the port buffer, so the hold buffers move beside that load in the west margin and not beside the capture register. After the global route stage of run r18 the margin holds 1608 hold buffers, its rows in the band are 85 to 87% full, and 128 hold buffers stand more than 10 um from their load, up to 60.7 um (108 of them below the reset synchronizer's fence). After this repair, setup at SS was -115.4 ps at ``u_header_stage_a`` bit 122, and 14 threshold swaps alone brought it back to +3.2 ps. A hold buffer that the ECO adds there can find no place within its 10 um limit.
+     - high
+     - ``place_hold_buffers`` reconnects every chain of new buffers that feeds a crossing driver behind that driver, ahead of its loads, and then moves each buffer beside its loads, pass by pass along the chain. ``set_dont_touch`` on the port nets was tried on the tree stage's database and did not keep the hold buffers off them. The reconnection, tried there, moved 518 buffers behind their port buffers, kept hold at +10.0 ps and raised setup at SS from +5.1 to +15.4 ps on placement estimates.
+     - global route and ECO of run r18
+   * - P16
+     - The plan treats ``scan_en`` as a crossing net. Its port buffer in the channel west of ``u_lane2`` is listed twice (214.6 um east and 218.2 um west, the second sizing standing), both beyond the 148 um that a BUFx16f reaches with the detour allowance, and ``repeater_cell`` then returns BUFx16f without notice. It drives 818 SE pins (about 1.0 fF each, some 840 fF against the BUFx16f's limit of 737 fF), and ``crossing_repeater_4916``, also a BUFx16f, drives 656 more. With placement estimates and scan_en free, those pins see 10.0 ns and 6.2 ns at SS. The tree stage of run r18 rebuilt the net with 29 buffers of BUFx16f and BUFx24, one of them driving 146.6 um along the south margin, and left the two planned repeaters in the band with one load each.
+     - medium
+     - ``place_global.tcl`` leaves out of the plan every net with more than 8 loads in one margin or channel (only ``scan_en`` in run r18) and lets repair build its tree. A driver beyond every reach still gets a BUFx16f, which the report lists with its length, since the reach already holds the detour allowance.
+     - placement estimates of run r18 in an STA session of its own, tree stage of run r18
+   * - P17
+     - A net's row is the mean of its driver and band loads, clamped to 0.5 um inside the band, so in each channel about 100 repeaters share the planned point at 61.09 um and about 96 the one at 120.08 um. In the channel west of ``u_lane0``, 13 of them were legalized 4.04 to 4.42 um away, over the 4 um first planned, and 114 stand outside the band (56.8 to 60.3 um and 120.8 to 124.3 um), 1.6 to 5.3 um from the 47 and 32 M6 broadcast pins on the west edge of ``u_lane0`` (54.3 to 60.5 um and 120.6 to 124.9 um). The check measures from a cell's center to a planned lower left corner, which takes 0.30 um (BUFx3) to 0.73 um (BUFx16f) of its limit before any move.
+     - medium
+     - The crossing nets of each margin or channel are ranked by their mean row and given rows in that order, spread evenly over the band less 2 um at each edge, and the report gives the planned center. The limit is 6 um.
+     - placement of run r18. Its global route has no overflow (M6 at 46.9%), and no detailed route has been seen.
+   * - P18
+     - The tree stage of run r18 added delay buffers one at a time, each of the kind that left the smaller sum of squared lags at FF and SS, and stopped with the partitions' registers 3.7 to 16.2 ps earlier than the top's at FF (``u_update`` at 312.6 ps against 328.8 ps), where run r17 had ``u_update`` 2.2 ps late, while SS came within -8.3 to +2.7 ps. The nominal steps reproduce these results to 0.1 ps, and on the same steps 2 BUFx2 and 7 BUFx4 put ``u_update`` at -3.2 ps (FF) and -5.5 ps (SS). A search over 0 to 12 root delay buffers changed nothing, because each root BUFx2 adds one step that the loop takes off again.
+     - low
+     - The stage now solves the two corners for the count of each kind and rounds them before single trims. Its next tree stage in run r18 left the partitions -6.2 to +2.8 ps from the top's registers at FF and -8.7 to +9.8 ps at SS, with ``u_lane2`` and ``u_lane3`` still 2.3 and 2.8 ps early at FF. Of the four roundings the stage takes the one that leaves no partition early at FF and the smallest lags, since hold binds at FF.
+     - clock balance reports of run r18, before and after the solved mix
+   * - P19
+     - The 24 ps of hold margin toward the partitions rest on one bit, and the figures cited to record f02 (17.2 ps in the top's own timing, 136.3 ps in the view and 116.3 ps in the netlist) are not in that record, which gives the flat -6.8 ps only. The gap arises because a view holds one delay per arc and corner (``bc_data[33]`` 136.4 ps at 5.76 fF in the update partition's FF view), which the top also times hold with, so it grows with the arc. The uncertainty is set on the clock pins of 81 registers, so it covers every path that they capture, their scan inputs among them.
+     - low
+     - The three figures, measured on run r17's databases with the top alone and flat, are given with their report lines in the record of run r18. Taking the margin from every partition output at FF rather than the worst bit has not been done, and stays a weakness.
+     - flat timing after run r18. The other outputs have not been compared.
+   * - P20
+     - The specification says that sizing for 160 ps leaves more than 20% margin under 320 ps for a route twice as resistive as planned. That holds at the sized length, two thirds of the reach, where twice the resistance gives at most 143 ps. A route that also takes the whole detour allowance gives 273 to 302 ps from BUFx8 to BUFx16f, 6 to 15% under the limit. No driver of run r18 comes near it. With the platform's placement wire (32.3 ohm/um, 2.7 times M6) every crossing driver except the two of ``scan_en`` stays at or below 144.9 ps at SS (``hdr_in_572_port623``).
+     - low
+     - The specification states the margin as computed.
+     - ``scripts/repeater_reach.py``, placement estimates of run r18
 
 Notes adopted with these findings: throughput is measured over whole
 multiples of 16 cycles, because 3.75 is met only as an equality at a

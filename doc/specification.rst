@@ -16,15 +16,20 @@ copy of all three tables. It encodes each entry with a SEC-DED code and
 broadcasts ordered writes to the four lanes. The top level also carries the
 parser's 576-bit header bus through two register stages.
 
-================  ===============  ==========================  ======================  ============================================================
-Level             Module           Instances                   Cells (estimate)        SRAM macros
-================  ===============  ==========================  ======================  ============================================================
-top               ``lfib_top``     1                           about 4,000 (top only)  none
-lookup lane       ``lfib_lane``    ``u_lane0`` to ``u_lane3``  20,000                  4 ``fakeram7_256x32``, 4 ``fakeram_256x64``, 1 ``fakeram7_256x34``
-update partition  ``lfib_update``  ``u_update``                18,000                  the same nine, holding the shadow
-================  ===============  ==========================  ======================  ============================================================
+================  ===============  ==========================  ================  ========================  ============================================================
+Level             Module           Instances                   First estimate    Synthesized (planned)     SRAM macros
+================  ===============  ==========================  ================  ========================  ============================================================
+top               ``lfib_top``     1                           10,000            2,956 (3,000)             none
+lookup lane       ``lfib_lane``    ``u_lane0`` to ``u_lane3``  20,000            10,815 (11,000)           4 ``fakeram7_256x32``, 4 ``fakeram_256x64``, 1 ``fakeram7_256x34``
+update partition  ``lfib_update``  ``u_update``                18,000            5,831 (6,000)             the same nine, holding the shadow
+================  ===============  ==========================  ================  ========================  ============================================================
 
-The planned 10,000 cells for the top are a ceiling. Its content is counted
+The first estimates were replaced by the synthesized sizes at RTL freeze,
+and the planned sizes follow them (the sign-off limits hold twice each,
+22,000, 12,000 and 6,000 cells). Each level's outline at RTL freeze is also
+its area goal: 12,900 um² for a lane, 11,000 um² for the update partition
+and 75,600 um² for the die (section Partition outlines). The
+first estimate of 10,000 cells for the top was a ceiling. Its content is counted
 under Floorplan, and the top must not be padded to reach the plan. The
 write-buffer depth (``WRITE_BUFFER_DEPTH`` in ``lfib_pkg``, planned 8,
 accepted 4 to 16) changes the lane size more than any other choice. It is
@@ -533,7 +538,7 @@ Minimum lengths
 ===========  =============================  =============  ============
 Reset        Specified minimum              Derived need   Margin
 ===========  =============================  =============  ============
-``rst_n``    16 clk cycles (8 hclk cycles)  7 clk cycles   9 clk cycles
+``rst_n``    16 clk cycles (8 hclk cycles)  12 clk cycles  4 clk cycles
 ``hresetn``  4 hclk cycles (8 clk cycles)   3 hclk cycles  1 hclk cycle
 ===========  =============================  =============  ============
 
@@ -558,9 +563,13 @@ The last logic to enter reset is lane 3 at edge 6, and the first to leave is
 needs no more. The last credit that lane k can send before its inner reset
 is sampled by stage k at edge k + 3, which lies inside the stage's reset
 for any L of 3 or more, so the counters, back at ``WRITE_BUFFER_DEPTH``,
-never count a credit for a write that the reset removed. The asynchronous
-port pulse may lose one edge in the synchronizer, so the port must be low
-for 7 clk cycles. The specification asks for 16.
+never count a credit for a write that the reset removed. A lane clears only
+``res_valid`` in reset and lets its pipeline drain, so every lookup taken
+before the reset must leave the lane while it lasts. With shorter resets
+the bench's reset runs failed at 4 to 10 clk cycles, where results of such
+lookups came out after the reset, and passed from 11. The asynchronous port
+pulse may lose one edge in the synchronizer, so the port must be low for 12
+clk cycles. The specification asks for 16.
 
 For ``hresetn``, let the reset last N hclk cycles, or 2N ns. The ``hclk``
 register passes a pulse of the same length, and the synchronizer into
@@ -697,6 +706,95 @@ synchronizer) and about 2,500 repeaters, mostly one per header wire in each
 margin and channel that the bus passes without a stage. With its clock
 buffers this makes about 4,000 cells.
 
+Repeaters
+---------
+
+Every top net that leaves its margin or channel through the band gets one
+driver at the start of each partition that it crosses, in the margin or
+channel that the crossing starts from, on the net's row in the band. Nets
+are found by query after global placement: a net crosses when a load in
+the band (within 14 um of it) lies in another margin or channel than its
+driver. A net with more than 8 loads in one margin or channel (``scan_en``,
+818 loads) is a tree, which repair builds. The nets of each margin or
+channel are spread evenly over the band in the order of their mean rows,
+2 um in from its edges, so that no row of a channel holds more repeaters
+than it can take. This covers the header bus (``hdr_in`` across ``u_update``, stage a
+to stage b across ``u_lane0`` to ``u_lane2``, stage b to ``hdr_out`` across
+``u_lane3``), the broadcast bus and reset from each broadcast stage to the
+next, the credit returns and the top's scan chains between channels. A
+header input's own port buffer in the west margin is the driver of its
+first crossing. Nothing else may stand between two repeaters, since no cell
+can stand over a partition. The repeaters are placed before global route
+and fixed after legalization. Repair may resize them, and setup repair runs
+without buffer removal, so that none is taken out. Each legalization
+releases them and fixes them again, and each later stage checks that every
+one of them stands within 6 um of its planned place and beside no
+partition, and fails naming the one that does not.
+
+The wire is M6 between M5 and M7 at the minimum spacing of 0.032 um. The
+kit's extraction rules give 11.88 ohm/um and, with both neighbours counted
+as ground, 0.217 fF/um. A crossing is at most a partition and a channel
+long, plus a run in the channel up or down to the load:
+
+==========================  ============  ===========================
+Crossing                    Straight      With the longest vertical run
+==========================  ============  ===========================
+``u_update`` and a channel  77.5 um       about 115 um
+a lane and a channel        86.3 um       about 125 um
+``u_lane3`` and the margin  78.3 um       about 115 um
+==========================  ============  ===========================
+
+At the far end the slew is taken as the driver's output slew from its
+Liberty table at SS (input slew 100 ps, load the wire and 1.5 fF) combined
+with the wire's own, ln 9 times its Elmore delay. The vertical runs use the
+lower layers, whose resistance is up to three times that of M6, and routes
+detour, so each driver is sized for half as much again as its Manhattan
+length from its place to its farthest load. The reach of a buffer is the
+longest M6 wire that it drives within 160 ps at SS, half the 320 ps limit.
+At its sized length every driver arrives at 143 ps or less. A route twice
+as resistive as M6 that also uses the whole detour allowance would bring
+the largest drivers (BUFx8 to BUFx16f, at their full reach) to 273 to
+302 ps, inside the limit but not inside the 20% margin, so the margin rests
+on routes that stay near their Manhattan length. On the placement
+estimates of run r18 every crossing driver stays at or below 145 ps with a
+wire 2.7 times as resistive as M6. The table is printed by
+``scripts/repeater_reach.py`` from the kit's files and held by the
+placement script. A driver whose length is beyond every reach gets a
+BUFx16f.
+
+========  ==========  ======================
+Buffer    Reach (um)  Slew at 100 um, SS
+========  ==========  ======================
+BUFx2     92          172 ps
+BUFx3     133         120 ps
+BUFx4     161         98 ps
+BUFx5     181         82 ps
+BUFx6f    195         70 ps
+BUFx8     206         63 ps
+BUFx10    214         55 ps
+BUFx12    218         52 ps
+BUFx16f   222         46 ps
+========  ==========  ======================
+
+A straight lane crossing (86.3 um, sized for 129 um) takes a BUFx3 and
+arrives at about 105 ps. A header input whose stage a flop stands 40 um
+above its row (about 126 um, sized for 189 um) takes a BUFx6f. Port
+buffers that drive no crossing are sized the same way for their own wire,
+an output's load of 3 fF counting as 14 um, which gives BUFx2 at the
+request and result pins. Run r17 had a BUFx2 at every port and left repair
+to buffer the crossings, which put its buffers over the partitions and had
+them legalized into the channels up to 75 um away: 17 pins ended over the
+limit, worst 471.2 ps where a BUFx2 drove 41.7 fF across ``u_update``.
+
+Hold delay goes beside the capture pin. Repair puts a header input's hold
+delay between the port and its port buffer, so a chain of new buffers that
+feeds a driver of the repeater plan is reconnected behind that driver,
+ahead of its loads. Every buffer that hold repair adds then moves to the
+middle of its loads where they share a margin or channel, so that no hold
+buffer stands ahead of a crossing, and the ECO stage fails, naming the
+cell, where legalization puts a repair cell more than 10 um from where
+repair chose it.
+
 Partition port budgets
 ----------------------
 
@@ -777,18 +875,41 @@ from its south pin through the spine to about 1,900 flops (about 1,200 in
 the pipeline and 650 in the write buffer, an estimate) and nine SRAM clock
 pins. The update partition has a ``clk`` tree of the same form and a small
 ``hclk`` tree at its west edge. The top's ``clk`` tree drives the five
-partition clock pins, the channel registers and the synchronizer. Delay
-buffers ahead of each partition clock pin place the partition's registers
-at the mean arrival of the top's registers at the fast corner, so
-that a channel register and the partition register it feeds see a small
-skew, which the flat run measures. The partition's register latency is the
+partition clock pins, the channel registers and the synchronizer. Each
+partition clock pin is driven by a BUFx12 of super-low threshold beside it,
+and delay buffers ahead of that driver place the partition's registers at
+the mean arrival of the top's registers at both the fast and the slow
+corner, so that a channel register and the partition register it feeds see
+a small skew, and flat timing, which counts port budgets from the mean over
+the registers of every level, finds the same mean as the top alone. The
+top's registers slow about 1.7 times from FF to SS. A regular-threshold
+BUFx2 slows 2.0 times at the loads of a delay chain and a super-low BUFx4
+1.6 times (kit Liberty tables at 0.6 fF), so the chain mixes the two, one
+buffer at a time, taking the kind that leaves the smaller lag at the two
+corners together. Run r17 used BUFx2 alone and balanced FF only, which left
+the partitions' registers 35.6 to 51.2 ps later than the top's at SS. The partition's register latency is the
 mean clock latency of its registers at each corner, which the partition's
 flow writes beside each timing view (``abstract/LEVEL_CORNER.clock``). The
 first tree took the mean of the view's shortest and longest clock tree
 paths instead, which also reach the SRAMs' clock pins: for the update
 partition that gave 104.9 ps at FF where its registers lie 69.0 ps
 behind the pin, so the top clocked them 36 ps early and its stage 0
-registers missed hold by up to 24.3 ps in flat timing (record f01). At the
+registers missed hold by up to 24.3 ps in flat timing (record f01). The
+figure is taken with the slew that the pin driver gives (20, 15 and 12 ps
+at SS, TT and FF), which puts the update partition's registers 2.3 ps later
+at FF and 6.0 ps later at SS than an ideal edge did.
+
+The partitions' timing views carry minimum delays from ``clk`` to their
+outputs about 20 ps longer than their netlists give (run r17's databases, top alone and flat, record of run r18: the view's
+arc to ``bc_data[33]`` of ``u_update`` is 136.3 ps at FF, the netlist's path
+116.3 ps), so the top's registers that capture a partition output met hold
+by 17.2 ps alone and missed by 6.8 ps flat. The top's repair therefore
+gives those registers 24 ps more hold uncertainty than the constraints'
+8 ps, the difference that record f02 measured. This is a margin of the
+repair only, and sign-off times the constraints as written. It is kept on
+the top's side rather than taken from flat timing in the ECO, because the
+top's database holds the partitions as views, and a flat repair would need
+both partitions' netlists and parasitics in the same session. At the
 top ``hclk`` reaches only ``u_update``.
 
 Power grid

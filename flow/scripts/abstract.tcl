@@ -22,10 +22,18 @@ if {[string match 4_* $::env(SOURCE)]} {
 # shortest and longest clock tree paths reach the SRAMs' clock pins too, and their mean put the update partition's
 # registers 36 ps later at the fast corner than they are (104.9 ps against 69.0 ps), so the top balances its tree
 # on this figure.
-# Before the tree is built the figure is 0.
+# Before the tree is built the figure is 0. A partition's figure is taken with the slew that the top's pin driver
+# gives its clock pin (a BUFx12 of super-low threshold on about 13 fF, from the kit's Liberty tables), where an ideal
+# edge put the update partition's registers about 5 ps early at FF. The view itself is written with an ideal edge,
+# so that its arcs take the top's slew as they find it.
+set pin_slew [dict get {SS 20 TT 15 FF 12} $corner]
+if {$::env(LEVEL) ne "lfib_top"} {
+  set_input_transition $pin_slew [get_ports clk]
+}
 set latency [open abstract/$::env(LEVEL)_[string tolower $corner].clock w]
 puts $latency [format "clk %.2f" [mean_clock_arrival clk]]
 close $latency
+set_input_transition 0 [get_ports clk]
 write_timing_model -library_name $::env(LEVEL)_[string tolower $corner] -cell_name $::env(LEVEL) \
   abstract/$::env(LEVEL)_[string tolower $corner].lib
 

@@ -11,6 +11,7 @@ foreach corner {SS FF} {
   read_spef -corner $corner 5_3_detail_route.spef
 }
 read_built_constraints
+set_partition_hold_margin 32
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 report_stage eco_before
@@ -46,8 +47,10 @@ partitions_as COVER
 global_route -start_incremental
 partitions_as BLOCK
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
+set cells [cell_names]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+place_hold_buffers $cells
 report_stage eco_repair
 
 # cells that the repair added, resized or connected anew
@@ -73,6 +76,7 @@ dict for {name entry} $before {
 puts "ECO: [dict size $changed] cells added, resized or connected anew; [dict size $removed_nets] nets of removed cells"
 
 # Only new and resized cells move: every other cell is locked while they are legalized.
+release_crossing_drivers
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
@@ -82,12 +86,37 @@ foreach inst [$block getInsts] {
 }
 lock_clock_tree
 join_fences
-# Buffers that repair puts along a wire over a partition move to the nearest channel, as in the earlier stages.
+
+# Each new or resized cell must land within 10 um of where repair put it, since one pushed further would stand
+# away from the wire that it mends. The legalizer may move it further, and the stage then fails naming it.
+set displacement 10.0
+set chosen {}
+foreach name [dict keys $changed] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    dict set chosen $name [$inst getLocation]
+  }
+}
 detailed_placement -max_displacement {60 100}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+check_crossing_drivers 6.0
+set limit [expr {$displacement * [$block getDbUnitsPerMicron]}]
+set far {}
+dict for {name location} $chosen {
+  lassign $location x y
+  lassign [[$block findInst $name] getLocation] new_x new_y
+  set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+  if {$distance > $limit} {
+    lappend far [format "%s %.1f um" $name [microns $distance]]
+  }
+}
+if {[llength $far]} {
+  error "ECO: [llength $far] cells legalized more than $displacement um from where repair put them: [lrange $far 0 19]"
+}
+puts "ECO: [dict size $chosen] cells legalized within $displacement um"
 
 # The wires of every net on a cell that was added, resized or moved are removed, so that the router routes
 # those nets again from their new guides and leaves every other wire as it was.
@@ -138,4 +167,5 @@ if {[llength $open_nets]} {
   error "ECO: [llength $open_nets] nets have no wires, among them [lrange $open_nets 0 9]"
 }
 
+check_crossing_drivers 6.0
 write_db 5_4_eco.odb

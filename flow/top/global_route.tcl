@@ -2,6 +2,7 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(TOP_FLOW)/corners.tcl
 
 read_corners 5_1_cts
+check_crossing_drivers 6.0
 read_built_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -36,14 +37,19 @@ partitions_as BLOCK
 estimate_parasitics -global_routing
 report_stage global_route_before_repair
 repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
 # Hold is repaired 10 ps past zero, since the first routed top lost up to 12 ps of hold between these estimates
 # and extraction.
+set_partition_hold_margin 32
+set cells [cell_names]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50
+place_hold_buffers $cells
 global_route -start_incremental
 lock_clock_tree
 join_fences
+release_crossing_drivers
 detailed_placement -max_displacement {60 100}
+check_crossing_drivers 6.0
 partitions_as COVER
 global_route -end_incremental -allow_congestion -congestion_report_file reports/congestion_repair.rpt
 partitions_as BLOCK
@@ -56,8 +62,10 @@ report_stage global_route_hold
 partitions_as COVER
 global_route -start_incremental
 partitions_as BLOCK
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
+release_crossing_drivers
 detailed_placement -max_displacement {20 20}
+check_crossing_drivers 6.0
 partitions_as COVER
 global_route -end_incremental -allow_congestion -congestion_report_file reports/congestion_setup.rpt
 partitions_as BLOCK
