@@ -8,7 +8,9 @@ BENCH_JOBS ?= 8
 # one word per run, with commas between its plusargs
 BENCH_RUNS := test=workload test=vectors test=forwarding test=secded test=replace test=corners \
               test=core_reset test=core_reset,seed=2 test=fabric_reset test=both_resets,seed=1 \
-              test=both_resets,seed=2 test=staging
+              test=both_resets,seed=2 test=staging \
+              test=power_on,seed=1,verilator+rand+reset+2,verilator+seed+11 \
+              test=power_on,seed=2,verilator+rand+reset+2,verilator+seed+12 test=reset_sweep
 
 .PHONY: bench bench-one bench-build
 

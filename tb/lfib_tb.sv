@@ -83,6 +83,11 @@ module lfib_tb;
   always @(posedge hclk)
     hclk_edges <= hclk_edges + 1;
 
+  realtime hclk_rise_time = 0.0;
+
+  always @(posedge hclk)
+    hclk_rise_time = $realtime;
+
   // design under test
   logic rst_n = 1'b0;
   logic hresetn = 1'b0;
@@ -831,6 +836,35 @@ module lfib_tb;
     core_reset_rises();
   endtask
 
+  // reset lengths in edges sampled low, of the last reset that has ended
+  int core_low_edges = 0;
+  int fabric_low_edges = 0;
+  int last_core_reset = 0;
+  int last_fabric_reset = 0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      core_low_edges++;
+    else if (core_low_edges > 0) begin
+      last_core_reset = core_low_edges;
+      core_low_edges = 0;
+    end
+
+  always @(posedge hclk)
+    if (hresetn === 1'b0)
+      fabric_low_edges++;
+    else if (fabric_low_edges > 0) begin
+      last_fabric_reset = fabric_low_edges;
+      fabric_low_edges = 0;
+    end
+
+  function automatic void check_reset_lengths(int core_edges, int fabric_edges);
+    if (core_edges > 0 && last_core_reset != core_edges)
+      fail($sformatf("rst_n was low at %0d clk edges, expected %0d", last_core_reset, core_edges));
+    if (fabric_edges > 0 && last_fabric_reset != fabric_edges)
+      fail($sformatf("hresetn was low at %0d hclk edges, expected %0d", last_fabric_reset, fabric_edges));
+  endfunction
+
   // ahb master
   typedef struct {
     int id;
@@ -867,6 +901,7 @@ module lfib_tb;
   logic [31:0] sampled_rdata;
   int fabric_reset_request = 0;
   bit fabric_in_reset = 1'b1;
+  longint fabric_release_hclk = -1;
 
   int ahb_outcome [int];
   logic [31:0] ahb_read_data [int];
@@ -1014,6 +1049,7 @@ module lfib_tb;
     end else begin
       if (fabric_in_reset) begin
         fabric_in_reset = 1'b0;
+        fabric_release_hclk = hclk_edges;
         staging_valid = 1'b0;
         snapshot_valid = 1'b0;
       end
@@ -1150,7 +1186,9 @@ module lfib_tb;
           CONTROL: p.data = {31'd0, scrub_enable};
           STATUS: begin
             p.data = {30'd0, scrub_enable, clear_done_known};
-            if (!clear_done_known)
+            if (!clear_done_known && clk_edges >= reset_rise_edge + 272)
+              p.data[0] = 1'b1;
+            else if (!clear_done_known)
               p.mask = ~32'd1;
             p.status_read = 1'b1;
           end
@@ -2571,6 +2609,7 @@ module lfib_tb;
     first = post_write(INJECT_MASK_LOW, marker);
     ahb_wait(transfer);
     ahb_wait(first);
+    check_reset_lengths(16, 0);
     $display("rst_n %0d clk cycles into a register %s: %s, first access after it: %s", delay, write ? "write" : "read",
              ahb_outcome[transfer] == OKAY ? "OKAY" : "ERROR", ahb_outcome[first] == OKAY ? "OKAY" : "ERROR");
 
@@ -2616,6 +2655,7 @@ module lfib_tb;
     wait_clk($urandom_range(200, 400));
     core_reset(16, 0.29);
     wait_clk(120);
+    check_reset_lengths(16, 0);
     updating = 1'b0;
     ahb_drain();
     wait_clear_done();
@@ -2650,6 +2690,7 @@ module lfib_tb;
     // a last one at the minimum length, then a full check
     core_reset(16, 0.71);
     wait_clear_done();
+    check_reset_lengths(16, 0);
     check_reset_registers();
     check_tables_cleared(12);
     program_scenario(16, 16);
@@ -2688,6 +2729,10 @@ module lfib_tb;
     first_write = post_write(INJECT_MASK_LOW, marker);
     first_read = post_read(INJECT_MASK_LOW);
     ahb_wait(first_read);
+    check_reset_lengths(0, 4);
+    if (ahb_issue_hclk[first_write] != fabric_release_hclk + 1)
+      fail($sformatf("the first write after hresetn had its address phase at hclk edge %0d, expected %0d",
+                     ahb_issue_hclk[first_write], fabric_release_hclk + 1));
     if (ahb_outcome[first_write] != OKAY || ahb_outcome[first_read] != OKAY || ahb_read_data[first_read] != marker)
       fail($sformatf("first transfers after hresetn (delay %0d): write %0d, read %0d data %08h, expected OKAY %08h",
                      delay, ahb_outcome[first_write], ahb_outcome[first_read], ahb_read_data[first_read], marker));
@@ -2833,11 +2878,291 @@ module lfib_tb;
     set_traffic($urandom_range(100));
     ahb_drain();
     wait_clear_done();
+    check_reset_lengths(16, 4);
     check_reset_registers();
     check_tables_cleared(18);
     program_scenario(16, 16);
     set_traffic(100);
     wait_clk(600);
+  endtask
+
+  // release rst_n after its next clk edge, while hclk is high and away from the clk
+  // edges, so that a transfer posted at the release has its address phase at the
+  // first hclk edge after it
+  task automatic release_core_reset();
+    realtime edge_time;
+    realtime best_start;
+    realtime best_stop;
+    @(posedge clk);
+    edge_time = $realtime;
+    best_start = edge_time;
+    best_stop = edge_time;
+    for (int i = 0; i < 2; i++) begin
+      realtime high_start;
+      realtime start;
+      realtime stop;
+      high_start = hclk_rise_time + i * fabric_period;
+      start = (high_start > edge_time) ? high_start : edge_time;
+      stop = (high_start + fabric_period / 2.0 < edge_time + clock_period) ? high_start + fabric_period / 2.0 : edge_time + clock_period;
+      if (stop - start > best_stop - best_start) begin
+        best_start = start;
+        best_stop = stop;
+      end
+    end
+    if (best_stop - best_start < 0.01 * clock_period)
+      fail("no high hclk phase between two clk edges to release rst_n in");
+    #((best_start + best_stop) / 2.0 - edge_time);
+    rst_n = 1'b1;
+    core_reset_rises();
+  endtask
+
+  task automatic core_reset_for_access(int cycles, real phase);
+    @(posedge clk);
+    #(phase * clock_period);
+    rst_n = 1'b0;
+    core_reset_falls();
+    repeat (cycles - 1)
+      @(posedge clk);
+    release_core_reset();
+  endtask
+
+  // a table write, a register write and its read-back, queued on an idle bus as a reset ends
+  int first_table;
+  int first_write;
+  int first_read;
+  int first_entry;
+  logic [31:0] first_marker;
+
+  function automatic void post_first_accesses();
+    first_entry = $urandom_range(200, 255);
+    first_marker = $urandom | 32'h1;
+    first_table = post_write(table_address(RANGE, first_entry), 32'(range_data(1'b1, $urandom_range(20'hFFFFF), 4)));
+    first_write = post_write(INJECT_MASK_LOW, first_marker);
+    first_read = post_read(INJECT_MASK_LOW);
+  endfunction
+
+  task automatic check_first_accesses(longint release_hclk, string after);
+    logic [31:0] expected;
+    ahb_wait(first_read);
+    $display("first transfers after %s: table write %s, register write %s, read-back %s",
+             after, ahb_outcome[first_table] == OKAY ? "OKAY" : "ERROR",
+             ahb_outcome[first_write] == OKAY ? "OKAY" : "ERROR", ahb_outcome[first_read] == OKAY ? "OKAY" : "ERROR");
+    if (ahb_issue_hclk[first_table] != release_hclk + 1)
+      fail($sformatf("the first transfer after %s had its address phase at hclk edge %0d, expected %0d",
+                     after, ahb_issue_hclk[first_table], release_hclk + 1));
+    if (ahb_outcome[first_table] != ERROR)
+      fail($sformatf("range write in the first cycle after %s got OKAY, expected ERROR before the clear ends", after));
+    expected = (ahb_outcome[first_write] == OKAY) ? first_marker : 32'd0;
+    if (ahb_outcome[first_write] == OKAY && ahb_outcome[first_read] != OKAY)
+      fail($sformatf("register read after %s got ERROR after the write before it got OKAY", after));
+    if (ahb_outcome[first_read] == OKAY && ahb_read_data[first_read] != expected)
+      fail($sformatf("register read after %s returned %08h, expected %08h", after, ahb_read_data[first_read], expected));
+
+    // read back once the core is out of reset
+    wait (rst_n == 1'b1);
+    wait (clk_edges >= reset_rise_edge + 12);
+    resync_register(INJECT_MASK_LOW, expected, expected);
+  endtask
+
+  task automatic check_first_entry();
+    int outcome;
+    logic [56:0] data;
+    read_entry(RANGE, first_entry, outcome, data);
+    if (outcome != OKAY || data != 0)
+      fail($sformatf("range %0d written in the first cycle after a reset reads %s %015h, expected OKAY 0",
+                     first_entry, outcome == OKAY ? "OKAY" : "ERROR", data));
+  endtask
+
+  task automatic test_power_on();
+    longint release_hclk;
+    logic [31:0] marker;
+    logic [31:0] old_interval;
+    logic [31:0] new_interval;
+    int transfer;
+    int fec;
+    int first;
+    bit register_write;
+    string kind;
+    string state;
+
+    // flops and memories start random under +verilator+rand+reset+2 and all zero without it
+    if (hdr_out == '0)
+      fail("hdr_out is all zero before the first edge, so the run has no random start (+verilator+rand+reset+2)");
+
+    // both resets low from time 0 for their minimum lengths; hresetn was low at one hclk edge already
+    fabric_reset_request = 3;
+    core_reset_falls();
+    set_traffic(100);
+    fork
+      begin
+        wait (clk_edges > forbid_start[3] + 2);
+        start_monitors();
+      end
+    join_none
+    if (seed % 2 == 1)
+      post_first_accesses();
+    repeat (14)
+      @(posedge clk);
+    release_core_reset();
+    release_hclk = hclk_edges;
+    if (seed % 2 == 0) begin
+      post_first_accesses();
+      check_first_accesses(release_hclk, "rst_n");
+    end else
+      check_first_accesses(fabric_release_hclk, "hresetn");
+    check_reset_lengths(16, 4);
+    wait_clear_done();
+    check_first_entry();
+    write_register(INJECT_MASK_LOW, 32'd0);
+    check_reset_registers();
+    check_tables_cleared(18);
+    program_scenario(16, 16);
+    wait_clk(300);
+
+    // rst_n alone from a random state, with a transfer in flight
+    random_activity($urandom_range(300, 1500));
+    wait (ahb_queue.size() == 0);
+    wait_clk($urandom_range(24));
+    $display("rst_n alone at clk edge %0d, %s", clk_edges,
+             ahb_data_active ? $sformatf("transfer %04h in its data phase", ahb_data_request.address) : "bus idle");
+    core_reset(16, 0.1 + 0.008 * $urandom_range(100));
+    wait_clear_done();
+    check_reset_lengths(16, 0);
+    check_reset_registers();
+    check_tables_cleared(12);
+    program_scenario(16, 16);
+    wait_clk(300);
+
+    // hresetn alone from a random state, cutting a register or descriptor write
+    marker = $urandom;
+    write_register(INJECT_MASK_HIGH, marker);
+    random_activity($urandom_range(300, 1500));
+    ahb_drain();
+    old_interval = {16'd0, scrub_interval};
+    new_interval = 32'($urandom_range(1, 40));
+    fec = scenario_fecs[$urandom_range(scenario_fecs.size() - 1)];
+    register_write = $urandom_range(1);
+    if (register_write)
+      transfer = post_write(SCRUB_INTERVAL, new_interval);
+    else
+      transfer = post_write(table_address(DESCRIPTOR, fec), 32'(descriptor_data(1'b1, $urandom_range(200), $urandom_range(7))));
+    while (!ahb_issue_hclk.exists(transfer))
+      @(negedge hclk);
+    repeat ($urandom_range(10))
+      @(negedge hclk);
+    kind = register_write ? "register" : "descriptor";
+    state = ahb_outcome.exists(transfer) ? "already answered" : "in flight";
+    $display("hresetn alone at clk edge %0d, %s write %s", clk_edges, kind, state);
+    fabric_reset_request = 4;
+    first = post_read(INJECT_MASK_HIGH);
+    ahb_wait(first);
+    if (ahb_issue_hclk[first] != fabric_release_hclk + 1)
+      fail($sformatf("the first read after hresetn had its address phase at hclk edge %0d, expected %0d",
+                     ahb_issue_hclk[first], fabric_release_hclk + 1));
+    if (ahb_outcome[first] != OKAY || ahb_read_data[first] != marker)
+      fail($sformatf("register read in the first cycle after hresetn: %s %08h, expected OKAY %08h",
+                     ahb_outcome[first] == OKAY ? "OKAY" : "ERROR", ahb_read_data[first], marker));
+    check_reset_lengths(0, 4);
+    if (register_write)
+      resync_register(SCRUB_INTERVAL, old_interval, new_interval);
+    else
+      resync_entry(DESCRIPTOR, fec);
+    wait_clk(300);
+  endtask
+
+  task automatic both_resets_at(int lead, real phase);
+    if (lead < 0) begin
+      fabric_reset_request = 4;
+      wait_clk(-lead);
+      core_reset(16, phase);
+    end else
+      fork
+        core_reset(16, phase);
+        begin
+          wait_clk(lead);
+          fabric_reset_request = 4;
+        end
+      join
+  endtask
+
+  task automatic both_resets_during_transfer(bit write, int delay, int lead, real phase);
+    int transfer;
+    int first;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] marker;
+
+    old_value = 32'($urandom_range(17, 16'hFFFF));
+    new_value = 32'($urandom_range(17, 16'hFFFF));
+    marker = $urandom | 32'h1;
+    write_register(SCRUB_INTERVAL, old_value);
+    transfer = write ? post_write(SCRUB_INTERVAL, new_value) : post_read(SCRUB_INTERVAL);
+    while (!ahb_issue_hclk.exists(transfer))
+      @(negedge clk);
+    wait_clk(delay);
+    both_resets_at(lead, phase);
+    first = post_write(INJECT_MASK_LOW, marker);
+    ahb_wait(first);
+    check_reset_lengths(16, 4);
+    $display("both resets %0d clk cycles into a register %s (hresetn %0d after rst_n): %s, first access after them: %s",
+             delay, write ? "write" : " read", lead,
+             ahb_outcome[transfer] == OKAY ? "OKAY" : ahb_outcome[transfer] == ERROR ? "ERROR" : "abandoned",
+             ahb_outcome[first] == OKAY ? "OKAY" : "ERROR");
+
+    if (!write && ahb_outcome[transfer] == OKAY && ahb_read_data[transfer] != old_value && ahb_read_data[transfer] != 32'd16)
+      fail($sformatf("read across both resets (delay %0d) returned %08h, expected %08h or 16", delay, ahb_read_data[transfer], old_value));
+    resync_register(SCRUB_INTERVAL, 32'd16, 32'd16);
+    if (ahb_outcome[first] == OKAY)
+      resync_register(INJECT_MASK_LOW, marker, marker);
+    else
+      resync_register(INJECT_MASK_LOW, 32'd0, 32'd0);
+  endtask
+
+  task automatic test_reset_sweep();
+    int read_cycles;
+    int write_cycles;
+    longint release_hclk;
+    real phases [4] = '{0.17, 0.41, 0.63, 0.89};
+    int leads [3] = '{-3, 0, 3};
+
+    power_up();
+    program_scenario(16, 16);
+    set_traffic(100);
+    wait_clk(100);
+
+    // rst_n alone at its minimum length, then transfers from the first hclk cycle after it
+    void'(post_read(table_address(MEMBER, 3)));
+    ahb_drain();
+    core_reset_for_access(16, 0.41);
+    release_hclk = hclk_edges;
+    post_first_accesses();
+    check_first_accesses(release_hclk, "rst_n");
+    check_reset_lengths(16, 0);
+    wait_clear_done();
+    check_first_entry();
+
+    // the snapshot taken before the reset is gone
+    void'(post_read(table_address(MEMBER, 3) + 16'd4));
+    write_register(INJECT_MASK_LOW, 32'd0);
+    check_reset_registers();
+    check_tables_cleared(9);
+    program_scenario(16, 16);
+    wait_clk(200);
+
+    // both at their minimum lengths in each clk cycle of a read and of a write
+    measure_transfer(1'b0, read_cycles);
+    measure_transfer(1'b1, write_cycles);
+    $display("register read takes %0d clk cycles, write %0d", read_cycles, write_cycles);
+    for (int delay = 0; delay <= read_cycles + 2; delay++)
+      both_resets_during_transfer(1'b0, delay, leads[delay % 3], phases[delay % 4]);
+    for (int delay = 0; delay <= write_cycles + 2; delay++)
+      both_resets_during_transfer(1'b1, delay, leads[(delay + 1) % 3], phases[(delay + 2) % 4]);
+    wait_clear_done();
+    write_register(INJECT_MASK_LOW, 32'd0);
+    check_reset_registers();
+    check_tables_cleared(12);
+    program_scenario(16, 16);
+    wait_clk(400);
   endtask
 
   task automatic test_staging();
@@ -3006,6 +3331,8 @@ module lfib_tb;
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "both_resets": test_both_resets();
+      "power_on": test_power_on();
+      "reset_sweep": test_reset_sweep();
       "staging": test_staging();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -85,7 +85,7 @@ Debian's `rumur`. Everything else is in this repository.
 | Command | What it does |
 |---|---|
 | `make test` | what CI runs (`.ci/run` calls it): model checks, vector check, `signoff run --only lock,design,bench` at every level with mutants at the top, the lane flow through global placement, `signoff run --early` on every level, and the floorplan and scan target check |
-| `make -f mk/bench.mk bench` | all twelve bench runs |
+| `make -f mk/bench.mk bench` | all fifteen bench runs (sign-off runs the first twelve, the most that its configuration takes; `reset_sweep` and the two `power_on` runs are in `make bench` only) |
 | `make model` | the two Murphi models, outside CI |
 | `make flow-lfib_lane`, `make flow-lfib_update`, `make flow-lfib_top` | one level through its stages; a stage reruns only when the checksum of its inputs changes |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
