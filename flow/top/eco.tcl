@@ -2,10 +2,9 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(TOP_FLOW)/corners.tcl
 
 # ECO on the routed top, timed on its own extracted parasitics
-# The estimates of the global routes missed what extraction finds on the wires that cross a partition, where no
-# repeater can stand: slew at the slow corner on the broadcast wires across u_lane0 and the header wires across
-# u_update, and setup where legalized hold buffers lengthened a header input (run r15). Here repair reads the
-# routed wires, and only the nets that it changes are routed again.
+# The estimates of the global routes missed what extraction finds on the routed wires, in slew at the slow corner
+# and in setup and hold (runs r15 and r17). Here repair reads the routed wires, and only the nets that it changes
+# are routed again.
 read_corners 5_3_detail_route
 foreach corner {SS FF} {
   read_spef -corner $corner 5_3_detail_route.spef
@@ -47,7 +46,9 @@ partitions_as COVER
 global_route -start_incremental
 partitions_as BLOCK
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -skip_last_gasp -skip_buffer_removal
+# Setup is mended by sizing and threshold swaps only, since a buffer that repair puts along a crossing would
+# stand over a partition.
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering
 set cells [cell_names]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 place_hold_buffers $cells
