@@ -6,6 +6,7 @@ include mk/model.mk
 include flow/flow.mk
 include flow/top/top.mk
 include mk/checks.mk
+include mk/formal.mk
 
 .PHONY: all test ci signoff
 

@@ -51,9 +51,13 @@ cycles as measured by each run.
      - ``reset_sweep``, ``power_on,seed=2``, ``core_reset``
      - ``rst_n`` is released while ``hclk`` is high. A range write, a register write and its read-back are queued, and the run checks that the write's address phase falls on the first ``hclk`` edge after the release. The range write must get ERROR and the entry must read 0 after the clear. The register write and read-back must agree (OKAY with the value, or ERROR without it). In ``reset_sweep`` a member high read after the reset gets ERROR, because the snapshot is cleared. In ``core_reset`` each lane accepts a request in the first cycle in which ``req_ready`` is high again. That edge is checked (within one edge of the expected one, one cycle after the previous lane), and so is the result.
    * - ``rst_n``
+     - First table write after the clear
+     - ``core_reset``, ``core_reset,seed=2``
+     - ``core_reset`` ends with eight more resets at the minimum length. With R the first ``clk`` edge that samples ``rst_n`` high, lane 0 is given 90 lookups of one descriptor from edge R + 236, two edges later after each reset, and a write of that descriptor is repeated while it gets ERROR. The update may send no write before R + 273, so lane 0 may return the new descriptor only to lookups accepted from R + 275 on, and the write's OKAY must come after R + 273. The moving start makes the first write to get OKAY reach the sequencer at different points of the 16-cycle wait after the clear.
+   * - ``rst_n``
      - At its minimum length
      - ``core_reset``, ``core_reset,seed=2``, ``reset_sweep``, ``power_on,seed=1``, ``power_on,seed=2``
-     - After power-up every ``rst_n`` in these runs is 16 ``clk`` edges long and is followed by the checks above, except for a 90-cycle reset in ``core_reset`` that holds transfers in reset. The length is measured after each reset of the transfer and first-cycle cases, after the mid-traffic reset and the last one in ``core_reset``, and after every reset in ``power_on``, including the power-up.
+     - After power-up every ``rst_n`` in these runs is 16 ``clk`` edges long and is followed by the checks above, except for a 90-cycle reset in ``core_reset`` that holds transfers in reset. The length is measured after each reset of the transfer and first-cycle cases, after the mid-traffic reset and the last nine in ``core_reset``, and after every reset in ``power_on``, including the power-up.
    * - ``rst_n``
      - Alone and together at minimum length
      - Alone: ``core_reset``, ``core_reset,seed=2``, ``reset_sweep``, ``power_on,seed=1``, ``power_on,seed=2``. Together: ``both_resets,seed=1``, ``both_resets,seed=2``, ``reset_sweep``, ``power_on,seed=1``, ``power_on,seed=2``

@@ -2635,6 +2635,52 @@ module lfib_tb;
     clk_cycles = int'(clk_edges - start);
   endtask
 
+  // the first table write after a core reset, retried from inside the clear, with lane 0 reading it
+  task automatic write_after_clear(int fec, longint start_edge);
+    logic [319:0] key;
+    logic [56:0] data;
+    longint send_edge;
+    longint visible_edge;
+    int record;
+    int attempts;
+    int id;
+
+    // the update may send nothing until 16 cycles after clear_done, which rises at reset_rise_edge + 257
+    // at the earliest, when a clear that starts two synchronizer edges after the release ends. Lane 0
+    // samples a write two edges after it is sent.
+    send_edge = reset_rise_edge + 273;
+    visible_edge = send_edge + 2;
+
+    key = random_key();
+    wait (clk_edges >= start_edge);
+    repeat (90)
+      direct(0, fec, key);
+
+    // recorded before the first attempt, because the attempt that will get OKAY is not known yet
+    data = descriptor_data(1'b1, 0, 0);
+    shadow[DESCRIPTOR][fec] = encode(DESCRIPTOR, data);
+    record = lane_commit(DESCRIPTOR, fec, shadow[DESCRIPTOR][fec], visible_edge);
+    attempts = 0;
+    do begin
+      id = post_write(table_address(DESCRIPTOR, fec), 32'(data));
+      ahb_wait(id);
+      attempts++;
+    end while (ahb_outcome[id] != OKAY && attempts < 40);
+    if (ahb_outcome[id] != OKAY) begin
+      fail($sformatf("descriptor %0d written after the clear: still ERROR after %0d attempts", fec, attempts));
+      return;
+    end
+    history[record].ok_edge = ahb_done_edge[id];
+    clear_done_known = 1'b1;
+
+    // the broadcast leaves before the OKAY, and the bench records an OKAY one clk edge after its hclk edge
+    if (ahb_done_edge[id] <= send_edge)
+      fail($sformatf("descriptor %0d written after the clear got OKAY at edge %0d, before the update may send it (%0d)",
+                     fec, ahb_done_edge[id], send_edge));
+    $display("descriptor %0d written after the clear: OKAY at attempt %0d, %0d edges after rst_n rose",
+             fec, attempts, ahb_done_edge[id] - reset_rise_edge);
+  endtask
+
   task automatic test_core_reset();
     int read_cycles;
     int write_cycles;
@@ -2695,6 +2741,14 @@ module lfib_tb;
     check_tables_cleared(12);
     program_scenario(16, 16);
     wait_clk(500);
+
+    // a descriptor write that meets the end of the clear, moved over more than one retry
+    for (int offset = 0; offset < 8; offset++) begin
+      core_reset(16, 0.29);
+      write_after_clear(4 * offset, reset_rise_edge + 236 + 2 * offset);
+      check_reset_lengths(16, 0);
+      wait_clk(120);
+    end
   endtask
 
   task automatic fabric_reset(int cycles);

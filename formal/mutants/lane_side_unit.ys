@@ -1,0 +1,4 @@
+proc
+flatten
+expose -dff w:* w:*bc_addr* %d
+setundef -zero -init

@@ -1,0 +1,6 @@
+hierarchy -top sequencer_view
+proc
+flatten
+expose -evert c:*u_macro*
+expose -dff w:* w:*bc_addr* %d
+setundef -zero -init

@@ -87,6 +87,7 @@ Debian's `rumur`. Everything else is in this repository.
 | `make test` | what CI runs (`.ci/run` calls it): model checks, vector check, `signoff run --only lock,design,bench` at every level with mutants at the top, the lane flow through global placement, `signoff run --early` on every level, and the floorplan and scan target check |
 | `make -f mk/bench.mk bench` | all fifteen bench runs (sign-off runs the first twelve, the most that its configuration takes; `reset_sweep` and the two `power_on` runs are in `make bench` only) |
 | `make model` | the two Murphi models, outside CI |
+| `make mutant-proofs` | the SBY proofs that mutants 25 and 101 of the sign-off draw are equivalent under the stated conditions, each with a run that must fail (record m03), outside CI |
 | `make flow-lfib_lane`, `make flow-lfib_update`, `make flow-lfib_top` | one level through its stages; a stage reruns only when the checksum of its inputs changes |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
 
@@ -124,9 +125,14 @@ Build results go to `build/`, which may be a link to a cache folder.
   limits now plan at twice each (22,000, 12,000 and 6,000). Nothing is added
   to reach a size. Each outline at RTL freeze is its level's area goal
   (12,900, 11,000 and 75,600 um²).
-- Three mutants survive the sign-off draw (25, 26, 101). The reasons that no
-  legal stimulus catches them are in `runs/m01_mutants.rst`; they were
-  reasoned, not proved.
+- Mutants 25, 26 and 101 survived the second sign-off draw (m02). Mutant 26
+  is now caught by `core_reset`, which writes a descriptor in the first
+  cycles that the specification allows after the shadow clear. Mutants 25
+  and 101 are proved equivalent with SBY under stated conditions (the
+  minimum `hresetn` length of 4 hclk cycles for 25, legal broadcast use for
+  101, scan mode not examined), `make mutant-proofs`, record m03. The
+  sign-off's own draw counts them as survivors, since it takes no
+  conditions.
 - No SDC sets a clock-path slew limit, so `make clock-slew` only states
   that; the sign-off clock slew check covers the limit at TT.
 - A rebuild of the partitions and the top from a clean checkout at the
