@@ -29,6 +29,57 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [signature $inst]
 }
 
+# clock leaves of the top's registers at both corners
+# The tree stage balances the leaves at FF, where the early ones get regular-threshold delay buffers that slow 2.0
+# times to SS, so on the extracted route of run r18 the leaves without them came 64 to 70 ps early at SS against
+# the 50 ps that sign-off allows a port register (19 to 22 ps early at FF). Each leaf more than 30 ps early at SS
+# gets the number of regular BUFx2 ahead of it, up to 3, that brings its registers nearest the mean of the top's
+# registers at both corners, but no more than 5 ps late at FF. Three buffers on the earliest leaves put them 12 ps
+# late at FF, and the hold repair that followed needed buffers that could not be legalized within 10 um. The steps
+# are those of the tree stage.
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set name [get_full_name $pin]
+  dict lappend leaves [get_full_name $driver] [list [pin_clock_arrival $name SS] [pin_clock_arrival $name FF]]
+}
+set mean_ss [mean_clock_arrival clk SS]
+set mean_ff [mean_clock_arrival clk FF]
+set leaf_buffers {}
+set report [open reports/eco_clock_leaves.txt w]
+dict for {driver arrivals} $leaves {
+  set lag_ss [expr {[tcl::mathop::+ {*}[lmap pair $arrivals {lindex $pair 0}]] / [llength $arrivals] - $mean_ss}]
+  set lag_ff [expr {[tcl::mathop::+ {*}[lmap pair $arrivals {lindex $pair 1}]] / [llength $arrivals] - $mean_ff}]
+  if {$lag_ss > -30.0} {
+    continue
+  }
+  set count 0
+  set worst [expr {max(abs($lag_ss), abs($lag_ff))}]
+  for {set trial 1} {$trial <= 3 && $lag_ff + 11.6 * $trial <= 5.0} {incr trial} {
+    set trial_worst [expr {max(abs($lag_ss + 23.6 * $trial), abs($lag_ff + 11.6 * $trial))}]
+    if {$trial_worst < $worst} {
+      set count $trial
+      set worst $trial_worst
+    }
+  }
+  puts $report [format "%-40s SS %+.1f ps, FF %+.1f ps, %d buffers" $driver $lag_ss $lag_ff $count]
+  set cell [get_cells -of_objects [get_pins $driver]]
+  set input [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    lappend leaf_buffers [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $input \
+      -location [list [microns $x] [microns $y]] -buffer_name clock_leaf_corner_]]
+  }
+}
+close $report
+puts "ECO: [llength $leaf_buffers] delay buffers ahead of [dict size $leaves] register leaves"
+
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
 set partition_masters {}
 foreach inst [$block getInsts] {
@@ -52,6 +103,31 @@ repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering
 set cells [cell_names]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 place_hold_buffers $cells
+
+# A hold buffer beside a partition pin stands in the channel or margin next to it, clear of the partition's halo,
+# so that it joins the fence there and is legalized beside the pin. Placed on the pins of u_lane0's west edge, nine
+# of them fell outside the channel's fence and were legalized 13 to 19 um away (run r18).
+set halo [expr {round($::env(PARTITION_HALO) * [$block getDbUnitsPerMicron])}]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partition_boxes [$inst getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  foreach box $partition_boxes {
+    set west [expr {[$box xMin] - $halo - $width}]
+    set east [expr {[$box xMax] + $halo}]
+    if {$y >= [$box yMin] && $y <= [$box yMax] && $x > $west && $x < $east} {
+      $inst setLocation [expr {$x - $west < $east - $x ? $west : $east}] $y
+    }
+  }
+}
 report_stage eco_repair
 
 # cells that the repair added, resized or connected anew
@@ -86,6 +162,9 @@ foreach inst [$block getInsts] {
   }
 }
 lock_clock_tree
+foreach inst $leaf_buffers {
+  $inst setPlacementStatus PLACED
+}
 join_fences
 
 # Each new or resized cell must land within 10 um of where repair put it, since one pushed further would stand
@@ -101,6 +180,9 @@ foreach name [dict keys $changed] {
 detailed_placement -max_displacement {60 100}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $leaf_buffers {
+  $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 check_crossing_drivers 6.0
@@ -129,7 +211,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
     }
   }
@@ -153,11 +235,11 @@ if {[dict size $touched]} {
 }
 check_antennas
 
-# Rerouting after other moves once broke untouched nets in a partition, so every signal net with more than one pin
-# must still have its wires.
+# Rerouting after other moves once broke untouched nets in a partition, so every signal and clock net with more
+# than one pin must still have its wires.
 set open_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] + [$net getBTermCount] < 2} {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getITermCount] + [$net getBTermCount] < 2} {
     continue
   }
   if {[$net getWire] eq "NULL"} {
