@@ -2,66 +2,766 @@
 Kowloon-LFIB Integration Notes
 ==============================
 
-``lfib_top`` is a hard block of about 480 x 190 um (an estimate until the
-outline is fixed at RTL freeze). It sits between the parser, which drives
-the requests on its south edge and the header bus on its west edge, and the
-traffic manager, which takes the results on its north edge and the header
-bus on its east edge. The AHB-Lite port enters on the west edge. Ports,
-memory map and registers are given in Kowloon-LFIB Interface.
+``lfib_top`` is a hard block of 416.772 x 181.170 um. It sits between the
+parser, which drives the requests on its south edge and the header bus on
+its west edge, and the traffic manager, which takes the results on its
+north edge and the header bus on its east edge. The AHB-Lite port enters on
+the west edge. Ports, memory map and registers are given in Kowloon-LFIB
+Interface, and the function behind them in Kowloon-LFIB Specification.
 
-Clocks and resets
-=================
+The block is not signed off. Both partitions pass sign-off (``lfib_lane``
+in run s03, ``lfib_update`` in run s04), and flat timing on run r18 passes
+both modes. The top's latest run, r18, gives SIGNOFF FAIL with 28 checks
+passed and one failed, the clock check, because a port register of the
+top lies 68.6 ps from the mean clock arrival at SS, against a limit of
+50 ps. The failure is not on the sign-off pending list, which is empty. It
+is described under Known limits.
 
-========  ==================  ===================  ==========================================
-Clock     Period in ``func``  Period in ``shift``  Notes
-========  ==================  ===================  ==========================================
-``clk``   1.0 ns              10 ns                core, south edge
-``hclk``  2.0 ns              10 ns                fabric, west edge, asynchronous to ``clk``
-========  ==================  ===================  ==========================================
+Each figure names the run that made it, which is r18 for the top, s03 for
+the lane, s04 for the update partition and flat timing on run r18 for the
+whole design. All timing, power and IR figures rest on the SRAM models,
+which have a typical view only, and are estimates.
 
-``rst_n`` is active low and may be asserted asynchronously. Its release is
-synchronized inside the block. It must stay low for at least 16 ``clk``
-cycles (8 ``hclk`` cycles). ``hresetn`` is active low, must be released on
-an ``hclk`` edge, and is timed like an AHB input. It must stay low for at
-least 4 ``hclk`` cycles (8 ``clk`` cycles). All flip-flops reset
-synchronously and the fabric reset also crosses into ``clk``, so both clocks
-must run during either reset. Each reset may be asserted alone. The
-derivation of these lengths and what each reset does are given in
-Kowloon-LFIB Specification, section Resets.
+Outline
+=======
+
+The partitions stand in one row, each the full height of the core, with
+``u_update`` at the west end and the lanes following in pipe order. Channels
+between partitions are 12 um wide. Their outlines are fixed in Kowloon-LFIB
+Specification, section Partition outlines. All partitions are placed in R0.
+
+.. list-table:: Die and partitions (run r18)
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Size (um)
+     - Lower left corner (um)
+     - Space to the west (um)
+   * - die
+     - ``lfib_top``
+     - 416.772 x 181.170
+     - 0, 0
+     -
+   * - ``u_update``
+     - ``lfib_update``
+     - 63.504 x 173.070
+     - 4.032, 4.032
+     - 4.032 (margin)
+   * - ``u_lane0``
+     - ``lfib_lane``
+     - 74.304 x 173.070
+     - 79.536, 4.032
+     - 12.000
+   * - ``u_lane1``
+     - ``lfib_lane``
+     - 74.304 x 173.070
+     - 165.840, 4.032
+     - 12.000
+   * - ``u_lane2``
+     - ``lfib_lane``
+     - 74.304 x 173.070
+     - 252.144, 4.032
+     - 12.000
+   * - ``u_lane3``
+     - ``lfib_lane``
+     - 74.304 x 173.070
+     - 338.448, 4.032
+     - 12.000
+
+The east margin is 4.020 um. Top wiring crosses the partitions only on M6
+in a band from y = 60.567 um to y = 120.567 um, where the header and
+broadcast buses run. Signal wiring stays on M2 to M6 inside the partitions
+and on M2 to M7 at the top, and the top's power grid adds M8 and M9.
+
+Every top net that crosses a partition has a driver at the start of each
+crossing, in the margin or channel that the crossing starts from
+(Kowloon-LFIB Specification, section Repeaters). Run r18 has 3,125 such
+drivers, 2,548 repeaters and 577 input port buffers. Every pin of the top
+stays below 256 ps of slew, 80% of the 320 ps limit, at every corner.
+
+.. list-table:: Worst slew on the final extracted layout (run r18)
+   :header-rows: 1
+
+   * - Corner
+     - At a crossing load (ps)
+     - At any pin, sign-off (ps)
+   * - SS
+     - 174.4
+     - 212.2
+   * - TT
+     - 153.6
+     - 211.3
+   * - FF
+     - 143.3
+     - 221.6
+
+Pins
+====
+
+Each port faces the partition pin that it feeds, on the same track. Pins on
+the south and north edges are 0.024 x 0.4 um on M5, and pins on the west and
+east edges are 0.4 x 0.032 um on M6. Positions are pin centers in um from
+the die's lower left corner, along the edge (x on the south and north
+edges, y on the west and east edges), as placed in run r18, which kept the
+pins of run r17.
+
+.. list-table:: Pins by edge (run r18)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Position (um)
+   * - south
+     - ``reqK_valid``, ``reqK_fec``, ``reqK_key``, ``reqK_tag``, ``reqK_ready``
+     - 4 x 348
+     - M5
+     - below lane K (see the next table)
+   * - south
+     - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - 20
+     - M5
+     - below the partition of the chain, bits [1:0] at 95.244 to 95.532, [3:2] at 181.548 to 181.836, [5:4] at 267.852 to 268.140, [7:6] at 354.156 to 354.444, [9:8] at 35.004 to 35.964
+   * - south
+     - ``scan_in[10]``, ``scan_out[10]``
+     - 2
+     - M5
+     - 35.388 and 36.156
+   * - south
+     - ``scan_in[11]``, ``scan_out[11]``, ``scan_in[12]``, ``scan_out[12]``
+     - 4
+     - M5
+     - 74.316, 160.620, 246.924 and 333.228, below the channels
+   * - south
+     - ``clk``, ``scan_en``
+     - 2
+     - M5
+     - 246.156 and 246.540, below the channel west of ``u_lane2``
+   * - south
+     - ``rst_n``
+     - 1
+     - M5
+     - 1.644, below ``u_core_reset_sync`` in the west margin
+   * - north
+     - ``resK_*``
+     - 4 x 70
+     - M5
+     - above lane K (see the next table)
+   * - west
+     - AHB inputs (``ahb_wdata``, ``ahb_addr``, ``ahb_ready``, ``ahb_prot``, ``ahb_burst``, ``ahb_size``, ``ahb_trans``, ``ahb_write``, ``ahb_sel``)
+     - 63
+     - M6
+     - 51.024 to 59.856
+   * - west
+     - ``hresetn``, ``hclk``
+     - 2
+     - M6
+     - 60.112 and 60.240
+   * - west
+     - ``hdr_in``
+     - 576
+     - M6
+     - 60.624 to 120.400, in the band
+   * - west
+     - ``ahb_readyout``, ``ahb_resp``, ``ahb_rdata``
+     - 34
+     - M6
+     - 120.912 to 125.136
+   * - east
+     - ``hdr_out``
+     - 576
+     - M6
+     - 60.624 to 120.400, in the band
+
+The south edge carries 1,421 pins, the north edge 280, the west edge 675
+and the east edge 576.
+
+.. list-table:: Lane port spans (run r18)
+   :header-rows: 1
+
+   * - Lane
+     - Request pins, south edge (x, um)
+     - Result pins, north edge (x, um)
+   * - 0
+     - 95.628 to 136.236
+     - 105.948 to 132.012
+   * - 1
+     - 181.932 to 222.540
+     - 192.252 to 218.316
+   * - 2
+     - 268.236 to 308.844
+     - 278.556 to 304.620
+   * - 3
+     - 354.540 to 395.148
+     - 364.860 to 390.924
+
+Kowloon-LFIB Specification, section Floorplan, places both resets on the
+west edge. As built, ``hresetn`` is on the west edge and ``rst_n`` on the
+south edge, at the west margin.
+
+Every signal port but ``clk`` has a buffer next to its pin, also where the
+port faces a partition pin. A header input's buffer and that of
+``scan_in[11]`` drive the first crossing of their net and are sized for it.
+The other port buffers are sized for their own wire (Kowloon-LFIB
+Specification, section Repeaters). All are regular-threshold cells.
+
+.. list-table:: Port buffers (run r18)
+   :header-rows: 1
+
+   * - Ports
+     - Buffer
+   * - ``hdr_in``
+     - 235 BUFx3, 191 BUFx4, 89 BUFx5, 38 BUFx6f, 19 BUFx8 and 4 BUFx10
+   * - ``scan_in[11]``
+     - BUFx8
+   * - ``scan_out[11]``, ``scan_out[12]``
+     - BUFx3
+   * - ``scan_en``
+     - BUFx24, ahead of a tree of 27 buffers to 818 loads
+   * - all other signal ports
+     - BUFx2
+   * - ``clk``
+     - none
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Pin
+     - Reaches
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - south edge
+     - the top's tree, which drives the 1,470 registers of the top and the ``clk`` pins of the five partitions
+   * - ``hclk``
+     - 2.0 ns
+     - 10 ns
+     - west edge
+     - the ``hclk`` pin of ``u_update`` only, through its port buffer, without a tree at the top
+
+The two clocks are asynchronous in both modes. At the top they meet only
+inside ``u_update``, whose own constraints bound the crossings, so the top
+has no exception between them.
+
+The top's port budgets count from the mean ``clk`` arrival at the top's
+own registers, and a partition's from the mean arrival at its own
+registers. The figures below were measured by sign-off with a
+``BUFx2_ASAP7_75t_R`` driving ``clk``, as the constraints set it.
+
+.. list-table:: ``clk`` at the top's registers (run r18, sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - mean insertion delay
+     - 517.2
+     - 387.7
+     - 310.3
+   * - earliest to latest register
+     - 447.6 to 565.1
+     - 348.2 to 421.4
+     - 287.8 to 335.2
+   * - skew (latest minus earliest)
+     - 117.5
+     - 73.2
+     - 47.4
+   * - skew of the port registers from the mean (limit 50 ps in ``func``)
+     - 68.6 (fails)
+     - 38.8
+     - 24.7
+   * - mean insertion delay with an ideal edge at the pin (the ``.clock`` view)
+     - 500.3
+     - 376.9
+     - 303.0
+
+The clock slew is 21.1 ps at TT (limit 60 ps).
+
+Each partition's ``clk`` pin is driven by a ``BUFx12_ASAP7_75t_SL`` beside
+it. Delay buffers ahead of that driver, a mix of ``BUFx2_ASAP7_75t_R`` and
+``BUFx4_ASAP7_75t_SL``, place the partition's registers at the mean arrival
+of the top's registers at both SS and FF (Kowloon-LFIB Specification,
+section Clocks). A partition's registers are taken to lie at its ``clk``
+pin arrival plus the figure of its ``.clock`` view (see Hand-off views).
+On the final extracted layout they stand as follows against the mean of
+the top's registers.
+
+.. list-table:: Partition registers in the top's tree (run r18, final layout)
+   :header-rows: 1
+
+   * - Instance
+     - Delay buffers
+     - ``clk`` pin SS (ps)
+     - ``clk`` pin FF (ps)
+     - Registers from the top's mean, SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``u_update``
+     - 1 BUFx2, 8 BUFx4
+     - 404.7
+     - 242.7
+     - +1.1
+     - +0.9
+     - +3.8
+   * - ``u_lane0``
+     - 6 BUFx4
+     - 331.4
+     - 197.2
+     - +6.6
+     - +4.4
+     - +7.2
+   * - ``u_lane1``
+     - 1 BUFx2, 4 BUFx4
+     - 327.3
+     - 194.0
+     - +2.5
+     - +1.7
+     - +4.0
+   * - ``u_lane2``
+     - 6 BUFx4
+     - 311.7
+     - 186.7
+     - -13.1
+     - -9.1
+     - -3.3
+   * - ``u_lane3``
+     - 2 BUFx2, 4 BUFx4
+     - 326.9
+     - 192.6
+     - +2.1
+     - +0.7
+     - +2.6
+
+The partitions' ``.clock`` figures assume a slew of 20, 15 and 12 ps at
+the ``clk`` pin at SS, TT and FF. The pin drivers deliver 17.0 to 20.5 ps
+at SS, 12.3 to 15.4 ps at TT and 10.5 to 13.1 ps at FF, the least at
+``u_update`` and the most at ``u_lane3`` in every corner. The effect of
+the difference on the balance above was not measured.
+
+Flat timing on run r18 counts the budgets from the register nearest the
+mean arrival over every level, which ``clk`` reaches at 543.9 ps and
+``hclk`` at 127.9 ps at SS. The flat figures at TT and FF, and the top's
+share of the ``hclk`` insertion delay, were not reported.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Specified minimum
+     - Derived need
+     - Timing at the top
+   * - ``rst_n``
+     - south edge, M5
+     - 16 ``clk`` cycles (8 ``hclk`` cycles)
+     - 12 ``clk`` cycles
+     - asynchronous, at most 1.0 ns to ``u_core_reset_sync``, no hold check
+   * - ``hresetn``
+     - west edge, M6
+     - 4 ``hclk`` cycles (8 ``clk`` cycles)
+     - 3 ``hclk`` cycles
+     - timed like an AHB input, 1000 ps on ``hclk``
+
+Both resets are active low. ``rst_n`` may be asserted asynchronously, and
+its release is synchronized inside the block. ``hresetn`` must be released
+on an ``hclk`` edge. All flip-flops reset synchronously and the fabric
+reset also crosses into ``clk``, so both clocks must run during either
+reset. Each reset may be asserted alone. The derivation of the lengths and
+what each reset does are given in Kowloon-LFIB Specification, section
+Resets.
 
 After ``rst_n`` the tables are empty. Software waits for
 ``STATUS.clear_done`` and then loads the tables. Until then each lookup
 answers exception 1 (descriptor invalid).
 
-Port timing budgets
-===================
+Port budgets
+============
 
-The budgets are given at the top ports, relative to the mean clock arrival.
-Inputs are driven by a ``BUFx2_ASAP7_75t_R`` cell, and outputs carry a
-3 fF load.
-
-========================================================  =====  =================  ==================
-Ports                                                     Clock  Input delay (max)  Output delay (max)
-========================================================  =====  =================  ==================
-``reqK_valid``, ``reqK_fec``, ``reqK_key``, ``reqK_tag``  clk    400 ps
-``reqK_ready``                                            clk                       500 ps
-``resK_*``                                                clk                       500 ps
-``hdr_in``                                                clk    450 ps
-``hdr_out``                                               clk                       450 ps
-AHB inputs and ``hresetn``                                hclk   1000 ps
-AHB outputs                                               hclk                      1000 ps
-``scan_in``, ``scan_out`` (``func``)                      chain  500 ps             500 ps
-all ports in ``shift``                                    any    3000 ps            3000 ps
-========================================================  =====  =================  ==================
-
-Every signal port but ``clk`` has a ``BUFx2_ASAP7_75t_R`` buffer next to
-its pin, also where the port faces a partition pin. Minimum input and
-output delays are 0. A scan port is timed on the clock
-of its chain, and in ``shift`` each port on the clock of the logic behind
-it. ``scan_in[10]`` and
+The budgets are those of the top's constraints as delivered, given at the
+top ports relative to the mean ``clk`` or ``hclk`` arrival at the top's
+registers. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` cell, and outputs
+carry a 3 fF load. Every minimum input and output delay is 0. A scan port
+is timed on the clock of its chain, and in ``shift`` every port has a
+budget of 3000 ps on the clock of the logic behind it. ``scan_in[10]`` and
 ``scan_out[10]`` belong to ``hclk`` and all other scan ports to ``clk``.
-``rst_n`` is asynchronous and has no budget beyond a bound of one ``clk``
-period to the synchronizer.
+
+Flat slack is the worst over SS, TT and FF in ``func``, at the partition's
+leaf pins behind the port, with the instance named. Positive figures are
+met.
+
+.. list-table:: Top port budgets and flat slack (constraints as delivered, flat timing on run r18)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (max)
+     - Output delay (max)
+     - Flat setup (ps)
+     - Flat hold (ps)
+   * - ``reqK_valid``, ``reqK_fec``, ``reqK_key``, ``reqK_tag``
+     - clk
+     - 400 ps
+     -
+     - +199.4 (``req_key``, ``u_lane2``)
+     - +9.7 (``req_fec``, ``u_lane1``)
+   * - ``reqK_ready``
+     - clk
+     -
+     - 500 ps
+     - +256.0 (``u_lane0``)
+     - +77.7 (``u_lane2``)
+   * - ``resK_*``
+     - clk
+     -
+     - 500 ps
+     - +237.0 (``res_valid``, ``u_lane0``)
+     - +48.6 (``res_swap_label``, ``u_lane2``)
+   * - ``hdr_in``
+     - clk
+     - 450 ps
+     -
+     - not reported
+     - not reported
+   * - ``hdr_out``
+     - clk
+     -
+     - 450 ps
+     - not reported
+     - not reported
+   * - AHB inputs and ``hresetn``
+     - hclk
+     - 1000 ps
+     -
+     - +483.0 (``ahb_addr``)
+     - +68.0 (``hresetn``)
+   * - AHB outputs
+     - hclk
+     -
+     - 1000 ps
+     - +706.4 (``ahb_rdata``)
+     - +65.0 (``ahb_rdata``)
+   * - ``scan_in[7:0]``, ``scan_out[7:0]`` (lanes)
+     - clk
+     - 500 ps
+     - 500 ps
+     - +187.4 in (``u_lane3``), +172.3 out (``u_lane0``)
+     - +13.6 in (``u_lane0``), +100.7 out (``u_lane2``)
+   * - ``scan_in[10:8]``, ``scan_out[10:8]`` (update)
+     - chain
+     - 500 ps
+     - 500 ps
+     - +176.5 in, +216.7 out
+     - +29.0 in, +97.8 out
+   * - ``scan_in[12:11]``, ``scan_out[12:11]`` (top)
+     - clk
+     - 500 ps
+     - 500 ps
+     - not reported
+     - not reported
+   * - ``rst_n``
+     - clk
+     - 0 ps, at most 1000 ps to the synchronizer
+     -
+     - +382.0
+     - not checked
+   * - all ports in ``shift``
+     - any
+     - 3000 ps
+     - 3000 ps
+     - +381.7 (worst of the mode)
+     - +5.6 (worst of the mode)
+
+``ahb_burst`` and ``ahb_prot`` are ignored by the design and have no timed
+path. Flat timing does not report the header ports and the top's scan
+ports one by one, but no path is worse than the worst of its mode, which
+in ``func`` is +20.1 ps of setup at SS inside every lane and +5.6 ps of
+hold at FF inside ``u_update``. The top's own sign-off gives +128.7 ps of
+setup at SS (``hdr_out[436]``) and +8.7 ps of hold at FF (the scan input
+of ``u_broadcast_stage3/bc_data_out[39]``). It counts the header budgets
+from the mean arrival at the top's own registers, and it times the
+partitions through their Liberty views, not flat.
+
+The constraints source the sign-off command's SDC helper, whose
+``at_mean_arrival`` refers every budget to the clock pin of the register
+nearest the mean clock arrival of the layout at hand. A tool that lacks
+the helper must add the level's mean insertion delay to each budget, as
+given under Clocks for the top and by the ``.clock`` view for a
+partition.
+
+Frozen constraint sets
+======================
+
+The partitions' constraint sets (``lfib_lane`` and ``lfib_update``, each in
+``func`` and ``shift``) are frozen at commit 1061510. That commit holds the
+one budget revision that Kowloon-LFIB Specification, section Partition port
+budgets, allows, taken from the worst instance of flat record f01. It
+changed only minimum delays, since every maximum kept at least 71 ps of
+flat setup slack. A port whose worst instance kept less than 10 ps of flat
+hold slack had its minimum lowered by the rest of those 10 ps, rounded up
+to 5 ps, and a group of ports shares the largest such step.
+
+.. list-table:: The revised ports, flat hold of the worst instance
+   :header-rows: 1
+
+   * - Partition
+     - Port
+     - Minimum before and after (ps)
+     - Record f01 (ps)
+     - Record f02 (ps)
+     - Flat timing on run r18 (ps)
+   * - ``lfib_lane``
+     - ``req_fec``
+     - 0, -15
+     - +0.2
+     - +11.6
+     - +9.7 (``u_lane1``)
+   * - ``lfib_lane``
+     - ``req_key``
+     - 0, -15
+     - -0.3
+     - +14.7
+     - +12.0 (``u_lane0``)
+   * - ``lfib_lane``
+     - ``req_tag``
+     - 0, -15
+     - -4.8
+     - +19.0
+     - +16.2 (``u_lane0``)
+   * - ``lfib_lane``
+     - ``req_valid``
+     - 0, -15
+     - +4.8
+     - +21.8
+     - +19.1 (``u_lane0``)
+   * - ``lfib_lane``
+     - ``scan_in``
+     - 0, -5
+     - +5.6
+     - +9.8
+     - +13.6 (``u_lane0``)
+   * - ``lfib_lane``
+     - ``bc_credit``
+     - 0, -15
+     - -0.5
+     - +7.8
+     - +30.3 (``u_lane2``)
+   * - ``lfib_update``
+     - ``bc_addr``
+     - 0, -35
+     - +1.1
+     - +4.6
+     - +27.0
+   * - ``lfib_update``
+     - ``bc_data``
+     - 0, -35
+     - -24.3
+     - -6.8
+     - +19.1
+   * - ``lfib_update``
+     - ``bc_table``
+     - 0, -35
+     - +18.8
+     - +7.5
+     - +49.1
+   * - ``lfib_update``
+     - ``bc_valid``
+     - 0, -35
+     - +8.9
+     - +32.5
+     - +45.5
+
+The ``shift`` sets carry the same minimums. No constraint set holds an
+exception for one instance of a partition, and no commit after 1061510
+changes the partitions' constraint sets. From now on they change only for
+a reason that a report gives, and the change is recorded with that reason
+in the run records. Flat timing on run r18 meets hold on every revised
+port, the least being +9.7 ps on ``req_fec``. The ``bc_data`` miss of
+record f02 was removed at the top, by the hold margin toward the
+partitions (see Known limits).
+
+Power
+=====
+
+The block is fed on M9 only. Its VDD and VSS pins are the top's M9 straps,
+which run the full height of the die.
+
+.. list-table:: Power grid (run r18)
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width (um)
+     - Pitch (um)
+     - Level
+   * - M9
+     - vertical straps, the block's pins, from y = 0.261 to 180.909 um, 69 VDD at x = 4.77 + 6k and 70 VSS at x = 1.77 + 6k
+     - 2.0, 1.0 apart
+     - 6 per rail
+     - top
+   * - M8
+     - horizontal straps
+     - 2.0, 1.0 apart
+     - 6 per rail
+     - top
+   * - M7
+     - vertical straps, one pair on each partition's vertical center line, carried to the core's north and south edges
+     - 0.544
+     - a pair every 10.8
+     - top
+   * - M6
+     - horizontal straps, the partitions' power pins, continued through the channels
+     - 0.288
+     - a pair every 10.752
+     - partitions and channels
+   * - M5
+     - vertical straps
+     - 0.12
+     - a pair every 2.688 (partitions), 2.16 (channels)
+     - both
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - one per row
+     - both
+
+The IR result assumes the chip's supply bumps as a 40 um array over the
+block, centered on the die, with VDD and VSS alternating along rows and
+columns (Kowloon-LFIB Specification, section Power grid).
+
+.. list-table:: Bumps assumed by the IR result
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - positions
+     - x = 8.4 + 40i um (i = 0 to 10), y = 10.6 + 40j um (j = 0 to 4), from the die's lower left corner
+   * - rail
+     - VDD where i + j is even, VSS where it is odd
+   * - count
+     - 28 VDD, 27 VSS
+   * - pad
+     - 16 um, landing on the two or three M9 straps of its rail beneath it, each fed at three points 6 um apart (192 points per rail)
+
+The chip must place its bumps over the block at this pitch and position, or
+feed it more densely. Other positions were not run through sign-off. A grid
+model of the design review put the same array shifted by 30 um or more at
+2.2% to 2.8% in the top grid of run r15, against its 2.0% share, and the
+margin feeds added in run r17 have not been tried there.
+
+Static IR drop is shared as 1.0% inside each partition and 2.0% in the top
+grid, which together use the limit of 3% per rail at 0.7 V.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Part
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - ``lfib_lane`` grid
+     - 1.0%
+     - 0.38%
+     - 0.38%
+     - s03
+   * - ``lfib_update`` grid
+     - 1.0%
+     - 0.38%
+     - 0.38%
+     - s04
+   * - top grid, worst
+     - 2.0%
+     - 1.67% (11.7 mV, at ``u_update``)
+     - 1.52% (10.7 mV, at ``u_lane0``)
+     - r18
+   * - summed at the partitions' pins, worst
+     - 3.0%
+     - 2.06% (``u_update``)
+     - 1.91% (``u_lane0``)
+     - r18, s03, s04
+
+The block takes 305 mW at TT on the ``workload`` bench run (run r18), of
+which 58.5 mW is each lane's own (run s03) and 56.0 mW the update
+partition's (run s04). The 45 SRAM macros are counted at fixed powers, 4 mW
+per 256x64 and 2.5 mW per 256x32 or 256x34 macro (142.5 mW in all), so
+these figures are estimates.
+
+Scan
+====
+
+The block has 13 chains of SDFH scan flops, stitched by placement. Chains
+do not cross clock domains or pass through the first stage of a
+synchronizer. The five first stages (``u_core_reset_sync`` and four in the
+update partition's command port) are plain flops off the chains. The SRAMs
+are not on the chains, and their chip enables are held off while
+``scan_en`` is 1. Clock gates are open during shift.
+
+.. list-table:: Scan chains (runs r18, s03 and s04, final netlists)
+   :header-rows: 1
+
+   * - Scan bit
+     - Chain
+     - Clock
+     - Flops
+     - Polarity at ``scan_out``
+   * - [2k]
+     - ``u_lane{k}`` chain 0
+     - clk
+     - 1,295
+     - inverted
+   * - [2k+1]
+     - ``u_lane{k}`` chain 1
+     - clk
+     - 1,294
+     - true
+   * - [8]
+     - ``u_update`` chain 0
+     - clk
+     - 390
+     - true
+   * - [9]
+     - ``u_update`` chain 1
+     - clk
+     - 389
+     - inverted
+   * - [10]
+     - ``u_update`` chain 2
+     - hclk
+     - 103
+     - inverted
+   * - [11]
+     - top chain 0
+     - clk
+     - 735
+     - inverted
+   * - [12]
+     - top chain 1
+     - clk
+     - 734
+     - true
+
+The top's chains hold the header stages, the broadcast stages and the
+second stage of ``u_core_reset_sync``. ``make scan-shift`` shifted every
+chain through the final netlists of the three levels (run r18), with these
+lengths and polarities.
+
+To shift, hold ``scan_en`` at 1 and run ``clk`` and ``hclk`` at the 10 ns
+period of the ``shift`` constraints. A full load takes 1,295 cycles, set by
+the lane chains. In ``shift`` the top's sign-off gave +374.3 ps of setup
+at SS and +8.7 ps of hold at FF (run r18), and flat timing on run r18 gave
++381.7 ps and +5.6 ps.
 
 Lookup and header ports
 =======================
@@ -75,86 +775,257 @@ A lane refuses at most one request in any 16 consecutive cycles, and only
 while table writes are pending.
 
 The header bus passes exactly two register stages inside the outline, so
-``hdr_out`` equals ``hdr_in`` two ``clk`` cycles later. The stages have no
-reset and no enable, and they keep passing data during either reset. In
-``shift`` mode they belong to the top's scan chains, so ``hdr_out`` toggles
-during shift.
+``hdr_out`` equals ``hdr_in`` two ``clk`` cycles later.
+
+.. list-table:: Header bus stages
+   :header-rows: 1
+
+   * - Stage
+     - Place
+     - Width
+     - Reset and enable
+     - Scan
+   * - ``u_header_stage_a``
+     - channel west of ``u_lane0``
+     - 576
+     - none
+     - top chains [12:11]
+   * - ``u_header_stage_b``
+     - channel west of ``u_lane3``
+     - 576
+     - none
+     - top chains [12:11]
+
+The stages keep passing data during either reset. In ``shift`` they belong
+to the top's chains, so ``hdr_out`` toggles during shift. In the top's
+sign-off the header outputs hold the worst setup path (``hdr_out[436]``,
++128.7 ps at SS) and the header inputs meet setup by at least +172.0 ps
+at SS (``hdr_in[279]``), run r18.
 
 Hand-off views
 ==============
 
 ``make handoff`` builds every level and copies its views into
-``build/handoff/LEVEL/``, for ``lfib_lane``, ``lfib_update`` and ``lfib_top``.
-A missing view stops it. Each view is written from the final layout (the
-top's from run r17), and each timing view in a session of its own, from
-the SDC without driving cells.
+``build/handoff/LEVEL/``, for ``lfib_lane``, ``lfib_update`` and
+``lfib_top``. The copies take the level's name in place of ``6_final``
+(``lfib_top_SS.spef``, for example). A missing view stops it. Each view is
+written from the final layout, and each timing view in a session of its
+own, from the ``func`` constraints without driving cells and with
+``scan_en`` free, so that the scan arcs stay in the model. The copies now
+in ``build/handoff`` are older than run r18, since ``make handoff`` has not
+been run since.
 
-.. list-table::
+A view is read back when a step of this project reads it for a further
+result. A view that nothing reads back is unchecked. The Liberty views
+time the SRAMs through the kit's SRAM models, which have a typical view
+only, so every Liberty view is an estimate. The GDS views hold the SRAM
+macros as empty cells. The kit has one set of extraction rules, so one
+SPEF serves every corner, and the top's three SPEF files are the same.
+
+The two partitions have the same views and are read back by the same steps.
+Their views come from runs s03 (``lfib_lane``) and s04 (``lfib_update``),
+and their ``.clock`` files were written again from those layouts for run
+r18.
+
+.. list-table:: Partition views (``lfib_lane`` and ``lfib_update``, runs s03 and s04)
    :header-rows: 1
+   :widths: 12 28 8 40 12
 
    * - View
      - File
-     - Content
+     - Corner
+     - Read back by
+     - Note
    * - GDS
-     - ``LEVEL.gds``
-     - layout; the SRAM macros are black boxes
+     - ``build/flow/LEVEL/6_final.gds``
+     -
+     - the top's final stage, which merges it into the top's GDS (run r18), the top's sign-off, whose LVS stops at the partition's pins, and the partition's own sign-off (DRC, LVS)
+     -
    * - LEF
-     - ``LEVEL.lef``
-     - abstract with pins, obstructions and the M6 power pins
+     - ``build/flow/LEVEL/abstract/LEVEL.lef``
+     -
+     - the top's flow from its floorplan on, the layer map of the top's GDS stream, and the top's sign-off, which compares it with the layout
+     -
    * - Liberty
-     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - timing model of the routed layout, one corner per file
+     - ``build/flow/LEVEL/abstract/LEVEL_ss.lib``
+     - SS
+     - the top's flow from its floorplan on, and the top's sign-off
+     - estimate
+   * - Liberty
+     - ``build/flow/LEVEL/abstract/LEVEL_tt.lib``
+     - TT
+     - the top's view stage at TT, and the top's sign-off
+     - estimate
+   * - Liberty
+     - ``build/flow/LEVEL/abstract/LEVEL_ff.lib``
+     - FF
+     - the top's flow from its clock tree on, and the top's sign-off
+     - estimate
    * - netlist
-     - ``LEVEL.v``
-     - gate-level netlist with the scan chains stitched
-   * - clock latency
-     - ``LEVEL_ss.clock``, ``LEVEL_tt.clock``, ``LEVEL_ff.clock``
-     - mean clock latency of the level's registers behind its ``clk`` pin at each corner, with an ideal slew at the pin, from which its port budgets count (for the top, its own registers)
+     - ``build/flow/LEVEL/6_final.v``
+     -
+     - flat timing on run r18, ``make scan-shift``
+     -
    * - SPEF
-     - ``LEVEL.spef``; the top ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
-     - extracted parasitics (one rule set serves every corner)
-   * - SDC
-     - ``LEVEL.sdc``, ``LEVEL_shift.sdc``
-     - constraints of the ``func`` and ``shift`` modes
+     - ``build/flow/LEVEL/6_final.spef``
+     - all
+     - flat timing on run r18, a copy for each instance at each corner
+     -
+   * - SDC ``func``
+     - ``constraints/LEVEL.sdc``
+     - all
+     - the partition's flow and sign-off, and flat timing, which reads its budgets and clock crossing exceptions
+     - frozen
+   * - SDC ``shift``
+     - ``constraints/LEVEL_shift.sdc``
+     - all
+     - the partition's flow and sign-off, and flat timing in ``shift`` (clock crossing exceptions)
+     - frozen
+   * - clock latency
+     - ``build/flow/LEVEL/abstract/LEVEL_ss.clock``
+     - SS
+     - the top's clock tree stage, which balances the tree on it
+     - assumes the pin driver's slew of 20 ps
+   * - clock latency
+     - ``build/flow/LEVEL/abstract/LEVEL_tt.clock``
+     - TT
+     - nothing in the flow (the TT column of the balance under Clocks was measured with it)
+     - assumes 15 ps, unchecked
+   * - clock latency
+     - ``build/flow/LEVEL/abstract/LEVEL_ff.clock``
+     - FF
+     - the top's clock tree stage, which balances the tree on it
+     - assumes 12 ps
 
-Scan
-====
+.. list-table:: Top views (``lfib_top``, run r18)
+   :header-rows: 1
+   :widths: 12 28 8 40 12
 
-The block has 13 chains of SDFH scan flops, stitched by placement. Chains
-do not cross clock domains or pass through the first stage of a
-synchronizer. Shift runs both clocks at 10 ns with ``scan_en`` at 1. The
-SRAMs are not in the chains, and their chip enables are held off while
-``scan_en`` is 1. Clock gates are open during shift.
+   * - View
+     - File
+     - Corner
+     - Read back by
+     - Note
+   * - GDS
+     - ``build/flow/lfib_top/6_final.gds``
+     -
+     - the top's sign-off (DRC on 160 of the 798 windows that it samples, LVS traced to the partitions' pins)
+     -
+   * - LEF
+     - ``build/flow/lfib_top/abstract/lfib_top.lef``
+     -
+     - nothing
+     - unchecked
+   * - Liberty
+     - ``build/flow/lfib_top/abstract/lfib_top_ss.lib``
+     - SS
+     - nothing
+     - unchecked, estimate
+   * - Liberty
+     - ``build/flow/lfib_top/abstract/lfib_top_tt.lib``
+     - TT
+     - nothing
+     - unchecked, estimate
+   * - Liberty
+     - ``build/flow/lfib_top/abstract/lfib_top_ff.lib``
+     - FF
+     - nothing
+     - unchecked, estimate
+   * - netlist
+     - ``build/flow/lfib_top/6_final.v``
+     -
+     - flat timing on run r18, ``make scan-shift``
+     -
+   * - SPEF
+     - ``build/flow/lfib_top/6_final_SS.spef``, ``6_final_TT.spef``, ``6_final_FF.spef``
+     - each
+     - flat timing on run r18, which merges each into the flat SPEF of its corner
+     -
+   * - SDC ``func``
+     - ``constraints/lfib_top.sdc``
+     - all
+     - the top's flow and sign-off, and flat timing
+     -
+   * - SDC ``shift``
+     - ``constraints/lfib_top_shift.sdc``
+     - all
+     - the top's timing stage and sign-off, and flat timing in ``shift``
+     -
+   * - clock latency
+     - ``build/flow/lfib_top/abstract/lfib_top_ss.clock``, ``lfib_top_tt.clock``, ``lfib_top_ff.clock``
+     - each
+     - nothing
+     - unchecked, ideal edge
 
-=========  ================================  ==========
-Scan bits  Chains                            Clock
-=========  ================================  ==========
-[2k+1:2k]  ``u_lane{k}`` chains 0 and 1      clk
-[9:8]      ``u_update`` chains 0 and 1       clk
-[10]       ``u_update`` chain 2              hclk
-[12:11]    top chains (header and broadcast  clk
-           stages, synchronizer)
-=========  ================================  ==========
+The SDC views are copied from the repository, not from the build. ``make
+clock-slew`` would read the SPEF and the partitions' Liberty views as well,
+but it stops before, because no constraint set gives a clock path slew
+limit. The clock latency view holds one line, the mean ``clk`` latency of
+the level's own registers behind its ``clk`` pin, which excludes the SRAMs'
+clock pins. A partition's figure is taken with the slew that the top's pin
+driver gives its ``clk`` pin (20, 15 and 12 ps at SS, TT and FF), and the
+top's with an ideal edge at its pin. The Liberty views themselves are
+written with an ideal edge, so that their arcs take the slew they are
+given.
 
-Power
-=====
+.. list-table:: Clock latency views (ps)
+   :header-rows: 1
 
-VDD and VSS are reached on the top's M9 straps, 2 um wide, a VDD and VSS
-pair every 6 um across the whole die. The block expects the chip's supply
-bumps over it at a 40 um pitch, VDD and VSS alternating along rows and
-columns, at the position that Kowloon-LFIB Specification, section Power
-grid, gives, each landing on the M9 straps of its rail. Static IR drop inside the block is held
-to 2.0% in the top grid and 1.0% in each partition, which together use the
-3% limit per rail. The 45 SRAM macros take 142.5 mW
-(4 mW per 256x64 and 2.5 mW per 256x32 or 256x34 macro), and the logic power
-follows from the testbench's workload activity.
+   * - Level
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``lfib_lane``
+     - 192.43
+     - 146.46
+     - 120.26
+     - s03, written again for r18
+   * - ``lfib_update``
+     - 113.58
+     - 86.82
+     - 71.33
+     - s04, written again for r18
+   * - ``lfib_top``
+     - 500.32
+     - 376.89
+     - 303.02
+     - r18
 
 Known limits
 ============
 
+* Clock check (run r18). Sign-off fails the top on the skew of its port
+  registers at SS in ``func``, 68.6 ps from the mean of 517.2 ps against a
+  limit of 50 ps, with 117 of the 1,155 port registers over. The earliest
+  is ``u_header_stage_a/header_out[480]`` at 448.6 ps. At SS the registers
+  of ``u_header_stage_a`` average 496.1 ps and those of
+  ``u_header_stage_b`` 533.0 ps. At TT (38.8 ps) and FF (24.7 ps) the check
+  passes. The sign-off slack check and flat timing meet setup and hold with
+  this skew.
+* The top's hold repair gives its 81 registers that capture a partition
+  output 24 ps more hold uncertainty than the constraints' 8 ps, because
+  the partitions' timing views give longer minimum delays to their outputs
+  than their netlists do (Kowloon-LFIB Specification, section Clocks).
+  Sign-off times the constraints as written. Only ``bc_data[33]`` of
+  ``u_update`` was compared, and the arcs of the other partition outputs
+  have not been set against their netlists.
+* The die ratio is 2.3:1 against the planned 2.5:1. The SRAM columns fix
+  the height, since a column of four 42.0 um macros gives a core of
+  168.75 um and a partition of 173.07 um, and 4 um margins make
+  181.17 um. Utilization of 54% fixes the partition widths, and the
+  channels may be no wider than 12 um, so the width is 4.032 + 63.504 + 4 x (12.000 + 74.304) + 4.020 =
+  416.772 um. A ratio of 2.5:1 would need about 453 um at this height
+  (Kowloon-LFIB Specification, section Floorplan).
 * Timing, power and IR figures rest on the abstract SRAM models, which have
   a typical timing view only and a fixed power each. They stay estimates,
   and the SRAM cells are timed with twice the normal derate.
+* The IR result holds for the bump array given under Power only. Other
+  positions were not run through sign-off.
+* The top's sign-off ran its DRC deck on 160 of the die's 798 windows and
+  did not judge the 166,756 markers of 16 rules that stock blocks break
+  too. Its LVS traced metal to the cells' pins without device extraction
+  and did not look inside the partitions (run r18).
 * Scan does not test the SRAMs, and the block has no memory self-test. A
   hard fault of more than one bit in a word shows up as uncorrectable
   exceptions and counts.

@@ -212,6 +212,26 @@ Figures that rest on the typical-only SRAM views are estimates.
      -
      -
      - port budgets and flat slack before and after (record f02)
+   * - r18
+     - lfib_top
+     - designed repeaters at every partition crossing, hold delay behind the crossing drivers, tree balanced at SS and FF with two kinds of delay buffer, 24 ps hold margin toward partition outputs; four starts stopped before global route on faults that the stages' checks and the review found
+     - sign-off
+     - +141.1
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 (2 router markers against the dropped blockages)
+     - SIGNOFF FAIL, 28 checks passed; clocks failed (port register skew 68.6 ps at SS), electrical passes (worst crossing slew 174.4 ps) (record r18)
+   * - f03
+     - all
+     - flat timing across the levels on run r18
+     - flat timing
+     - +20.1
+     - 0
+     - +5.6 (FF)
+     -
+     -
+     - PASS in func and shift (record r18)
    * - s01
      - lfib_lane
      - whole sign-off run with --record
