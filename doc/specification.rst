@@ -793,7 +793,9 @@ ahead of its loads. Every buffer that hold repair adds then moves to the
 middle of its loads where they share a margin or channel, so that no hold
 buffer stands ahead of a crossing, and the ECO stage fails, naming the
 cell, where legalization puts a repair cell more than 10 um from where
-repair chose it.
+repair chose it. A hold buffer whose loads are a partition's pins would
+stand on the partition's edge, inside its halo, where it belongs to no
+fence, so the ECO places it in the channel or margin beside the pin.
 
 Partition port budgets
 ----------------------
@@ -887,7 +889,16 @@ BUFx2 slows 2.0 times at the loads of a delay chain and a super-low BUFx4
 1.6 times (kit Liberty tables at 0.6 fF), so the chain mixes the two, one
 buffer at a time, taking the kind that leaves the smaller lag at the two
 corners together. Run r17 used BUFx2 alone and balanced FF only, which left
-the partitions' registers 35.6 to 51.2 ps later than the top's at SS. The partition's register latency is the
+the partitions' registers 35.6 to 51.2 ps later than the top's at SS.
+
+The top's own leaves are balanced at FF in the tree stage, with
+regular-threshold BUFx2 ahead of the early ones, which slow 2.0 times to
+SS. The leaves without them then lie early at SS, up to 70.2 ps on the
+extracted route of run r18 against the 50 ps that a port register may lie
+from the mean. The ECO stage therefore reads every leaf's extracted
+arrival at SS and FF, and gives each leaf more than 30 ps early at SS the
+number of regular BUFx2, up to 3, that brings it nearest the mean at both
+corners without making it more than 5 ps late at FF. The partition's register latency is the
 mean clock latency of its registers at each corner, which the partition's
 flow writes beside each timing view (``abstract/LEVEL_CORNER.clock``). The
 first tree took the mean of the view's shortest and longest clock tree
@@ -900,10 +911,10 @@ at SS, TT and FF), which puts the update partition's registers 2.3 ps later
 at FF and 6.0 ps later at SS than an ideal edge did.
 
 The partitions' timing views carry minimum delays from ``clk`` to their
-outputs about 20 ps longer than their netlists give (run r17's databases, top alone and flat, record of run r18: the view's
-arc to ``bc_data[33]`` of ``u_update`` is 136.3 ps at FF, the netlist's path
-116.3 ps), so the top's registers that capture a partition output met hold
-by 17.2 ps alone and missed by 6.8 ps flat. The top's repair therefore
+outputs longer than their netlists give. On run r17's databases (record of
+run r18) the view's arc to ``bc_data[33]`` of ``u_update`` is 136.3 ps at
+FF, where the netlist takes about 119.0 ps, so the top's register that
+captures it met hold by 17.2 ps alone and missed by 6.8 ps flat. The top's repair therefore
 gives those registers 24 ps more hold uncertainty than the constraints'
 8 ps, the difference that record f02 measured. This is a margin of the
 repair only, and sign-off times the constraints as written. It is kept on

@@ -1,0 +1,54 @@
+r19: run r18's routed top through an ECO stage that delays early clock leaves
+=============================================================================
+
+Run r18 failed sign-off on the skew of the port registers at SS (68.6 ps
+against 50 ps). The tree stage balances the top's leaves at FF, where the
+early ones get regular-threshold BUFx2 that slow 2.0 times to SS, so the
+leaves without them lie early at SS. Run r19 reran the ECO stage on run
+r18's detailed route, with the flow otherwise unchanged.
+
+The ECO stage now reads the extracted clock arrival of every leaf of the
+top's register tree at SS and FF. A leaf more than 30 ps early at SS gets
+the number of regular BUFx2 ahead of it, up to 3, that brings its
+registers nearest the mean of the top's registers at both corners, but no
+more than 5 ps late at FF. On run r18's route, 25 of the 140 leaves were
+30.2 to 70.2 ps early at SS (13.5 to 23.2 ps at FF), and they got 39
+buffers::
+
+    clkbuf_leaf_128_clk_regs/Y               SS -70.2 ps, FF -23.2 ps, 2 buffers
+    clkbuf_leaf_127_clk_regs/Y               SS -69.1 ps, FF -22.6 ps, 2 buffers
+    clkbuf_leaf_30_clk_regs/Y                SS -30.2 ps, FF -16.0 ps, 1 buffers
+
+The new buffers and the leaves' clock nets are legalized and routed again
+with the ECO's other changes, and the stage's final check now also covers
+clock nets.
+
+Two attempts failed the ECO's own check that every repair cell is
+legalized within 10 um of where repair put it, and were not continued:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Leaf rule
+     - Result
+     - Cause and fix
+   * - 1
+     - up to 3 buffers, nearest at both corners (52 buffers)
+     - 9 hold buffers legalized 12.6 to 13.9 um away
+     - see attempt 2
+   * - 2
+     - as 1, but no leaf more than 5 ps late at FF (39 buffers)
+     - 9 hold buffers legalized 12.5 to 18.5 um away
+     - The hold buffers of pins on ``u_lane0``'s west edge (``bc_addr``,
+       ``bc_table``), of ``u_update/bc_credit[0]`` and of
+       ``u_update/rst_n`` were placed on the pins, inside the partitions'
+       halo. There they belonged to no fence, and the legalizer pushed
+       them out of the channel's fence or the reset synchronizer's, 12.5
+       to 18.5 um down. The ECO now places a repair cell that lands on a
+       partition or its halo beside it in the channel or margin, where it
+       joins the fence.
+   * - 3
+     - as 2
+     - 367 cells legalized within 10 um, 1,178 nets routed again
+     - (below)
