@@ -10,12 +10,15 @@ the west edge. Ports, memory map and registers are given in Kowloon-LFIB
 Interface, and the function behind them in Kowloon-LFIB Specification.
 
 The block is not signed off. Both partitions pass sign-off (``lfib_lane``
-in run s03, ``lfib_update`` in run s04), and flat timing on run r18 passes
-both modes. The top's latest run, r18, gives SIGNOFF FAIL with 28 checks
-passed and one failed, the clock check, because a port register of the
-top lies 68.6 ps from the mean clock arrival at SS, against a limit of
-50 ps. The failure is not on the sign-off pending list, which is empty. It
-is described under Known limits.
+in runs s03 and s05, ``lfib_update`` in runs s04 and s06, the second of
+each a release run), and flat timing on run r18 passes both modes. The
+top's latest sign-off, run r19, gives SIGNOFF FAIL with 28 checks passed
+and one failed, the clock check, because the reset synchronizer's register
+lies 50.4 ps from the mean clock arrival at SS, against a limit of 50 ps
+(68.6 ps and 117 registers in run r18). The failure is listed in the
+sign-off pending list and under Known limits. Most figures below are those
+of run r18, whose ECO run r19 repeated with delays on the early clock
+leaves.
 
 Each figure names the run that made it, which is r18 for the top, s03 for
 the lane, s04 for the update partition and flat timing on run r18 for the

@@ -52,3 +52,50 @@ legalized within 10 um of where repair put it, and were not continued:
      - as 2
      - 367 cells legalized within 10 um, 1,178 nets routed again
      - (below)
+
+The third attempt routed the 1,178 nets in 20 passes and left 2 markers
+against the dropped blockages. The final timing of the flow (extracted)
+was setup +129.3 ps at SS and hold -0.9 ps at FF, at ``hdr_in[0]`` into
+``u_header_stage_a``, whose leaf the ECO had delayed by two buffers.
+
+Sign-off
+--------
+
+``signoff run signoff/lfib_top.toml --record``, every check, both modes::
+
+    FAIL  clocks       9 of 10 items passed, 453 s
+            fail port_skew/func/SS/clk: 0.050435 ns (at most 0.05),
+            u_core_reset_sync/q$_DFF_P_/CLK at 0.4733, mean 0.5237;
+            1 of 1155 port registers over
+    SIGNOFF FAIL lfib_top (not signed off): 28 passed; failed: clocks
+
+The port registers over the limit fell from 117 to 1. Setup was +136.6 ps
+at SS and hold +4.5 ps at FF in sign-off, power 305.4 mW, and slack,
+electrical, IR, DRC (160 of 798 windows) and LVS passed. The one register
+left is the reset synchronizer's, whose leaf was 59.4 ps early at SS and
+13.5 ps early at FF: the rule allowed it one buffer, not two, since two
+would have put it 9.7 ps late at FF, over the 5 ps cap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r18
+     - r19
+   * - port register skew at SS
+     - 68.6 ps, 117 of 1,155 over
+     - 50.4 ps, 1 over
+   * - setup at SS, sign-off
+     - +128.7 ps
+     - +136.6 ps
+   * - hold at FF, sign-off
+     - +8.7 ps
+     - +4.5 ps
+   * - delay buffers ahead of leaves
+     - 0
+     - 39 on 25 leaves
+
+The next ECO caps a delayed leaf at 10 ps late at FF, which gives the
+synchronizer's leaf its second buffer, and repairs hold 5 ps past the
+ECO's margin, since this reroute took up to 11.3 ps of hold from the
+header inputs.

@@ -232,6 +232,16 @@ Figures that rest on the typical-only SRAM views are estimates.
      -
      -
      - PASS in func and shift (record r18)
+   * - r19
+     - lfib_top
+     - run r18's detailed route through an ECO stage that delays the top's clock leaves over 30 ps early at SS; two attempts stopped on the ECO's 10 um legalization check
+     - sign-off
+     - +129.3
+     - 0
+     - +4.5 (FF, sign-off)
+     - 0
+     - 0 (2 router markers against the dropped blockages)
+     - SIGNOFF FAIL; clocks failed (port register skew 50.4 ps at SS on ``u_core_reset_sync``), slack passes (record r19)
    * - s01
      - lfib_lane
      - whole sign-off run with --record
@@ -272,6 +282,26 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 0
      - SIGNOFF PASS, 27 checks
+   * - s05
+     - lfib_lane
+     - release run (``--release``) on the database of run s03, with the corrected limits
+     - sign-off
+     - +20.1
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks
+   * - s06
+     - lfib_update
+     - release run (``--release``) on the database of run s04, with the corrected limits
+     - sign-off
+     - +219.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks
    * - m01
      - lfib_top
      - first mutant draw on the passing bench

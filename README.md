@@ -9,21 +9,21 @@ the 500 MHz fabric clock and a SEC-DED shadow of all three tables, and
 broadcasts ordered writes to the lanes. The top carries the parser's 576-bit
 header bus through two register stages. There are 45 SRAM macros.
 
-![lfib_top, routed (run r17), M3 to M7](doc/images/lfib_top.png)
+![lfib_top, routed (run r18), M3 to M7](doc/images/lfib_top.png)
 
-The routed block (run r17): the update partition at the west end and the
+The routed block (run r18): the update partition at the west end and the
 four lanes, the channels between them, and the M6 band across the middle,
-where the header and broadcast buses cross the partitions. M7 straps run
-north and south over the whole die.
+where the header and broadcast buses cross the partitions on designed
+repeaters. M7 straps run north and south over the whole die.
 
-The design is not signed off. Both partitions are: `signoff run` gives
-SIGNOFF PASS for `lfib_lane` and `lfib_update` (runs s03 and s04, on the
-budgets revised once from the first flat timing). The top is routed,
-streamed to GDS and has a whole sign-off run on record (run r17, SIGNOFF
-OPEN with 29 checks passed): setup, hold and IR drop now pass, and 17 pins on the header and
-broadcast wires that cross the partitions are still over the slew limit.
-Flat timing across the levels still misses by 19.2 ps of setup and 6.8 ps
-of hold (record f02). What is open is listed below and in `signoff/pending`.
+The design is not signed off. Both partitions are: `signoff run --release`
+gives SIGNOFF PASS for `lfib_lane` and `lfib_update` (runs s05 and s06).
+The top's last whole sign-off run (run r19) fails one check, the skew of
+its port registers at SS: one register lies 50.4 ps from the mean, against
+50 ps. Slew on the wires that cross the partitions, setup and hold in the
+top's sign-off, IR drop, DRC and LVS pass, and flat timing across the
+levels passes in both modes (run r18). What is open is listed below and in
+`signoff/pending`. Release 1.0 is not declared.
 
 RTL freeze is declared at commit 77fedc0. Later RTL changes need a reason
 from a report, a review or a failing test.
@@ -31,10 +31,10 @@ from a report, a review or a failing test.
 ## Targets and results
 
 Figures come from the runs named. The RTL is that of commit 77fedc0. The
-partitions' figures (runs s03 and s04) and the top's (run r17) come from
-the flow as committed with run r17's record, the partitions on 6 threads
-and the top on 14, as `make signoff` runs them. Figures that rest on the
-typical-only SRAM views are estimates.
+partitions' figures (runs s03 to s06) and the top's (runs r18 and r19)
+come from the flow as committed with the top's run records, the
+partitions on 6 threads and the top on 14, as `make signoff` runs them.
+Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -42,19 +42,21 @@ typical-only SRAM views are estimates.
 | Lookups per cycle with AHB writes | at least 3.75 | 3.97 | bench `workload` |
 | Lookup latency | at most 15 cycles | 12 cycles | bench `workload` |
 | Placed setup slack at SS, func and shift | no worse than -50 ps | lane +53.9 / +6653, update +157.0 / +774.5, top +110.1 / +904.6 ps | r02, r05, r06 |
-| Routed setup at SS, hold at FF, with extracted parasitics | met | lane +20.1 / +3.0 ps, update +219.3 / +5.6 ps, top +12.1 / +6.9 ps | s03, s04, r17 |
-| Flat timing across the levels, func and shift | met | setup -19.2 ps at SS (func, three header inputs), hold -6.8 ps at FF (both modes, four update outputs) | f02 |
-| Clock slew at TT | at most 60 ps | lane 43.2, update 57.0, top 22.8 ps | s03, s04, r17 |
-| Slew at SS | at most 320 ps | partitions met; top 17 pins over, worst 471.2 ps | s03, s04, r17 |
-| DRC markers after routing | none | 0 on both partitions, 0 on the top (the deck judged 160 of the top's 798 windows, as sign-off samples them) | s03, s04, r17 |
+| Routed setup at SS, hold at FF, with extracted parasitics | met | lane +20.1 / +3.0 ps, update +219.3 / +5.6 ps, top +128.7 / +8.7 ps | s05, s06, r18 |
+| Flat timing across the levels, func and shift | met | setup +20.1 ps at SS, hold +5.6 ps at FF (func); +381.7 / +5.6 ps (shift) | f03 (run r18) |
+| Port register skew at SS | at most 50 ps | top 68.6 ps (r18), 50.4 ps (r19, one register) | r18, r19 |
+| Clock slew at TT | at most 60 ps | lane 43.2, update 57.0, top 21.1 ps | s05, s06, r18 |
+| Slew at SS | at most 320 ps, 20% margin on the crossings | partitions met; top met, worst at a crossing load 174.4 ps | s05, s06, r18 |
+| DRC markers after routing | none | 0 on both partitions, 0 on the top (the deck judged 160 of the top's 798 windows, as sign-off samples them) | s05, s06, r18 |
 | Starting utilization per partition | 54% | 53.8% (lane and update) | r02, r05 |
-| Top channels | at most 12 um | 12.0 um | r17, `make check-targets` |
+| Top channels | at most 12 um | 12.0 um | r18, `make check-targets` |
 | Die ratio | about 2.5:1 | 2.3:1 (416.8 x 181.2 um) | r06 |
-| SLVT share | at most 35% per level | lane 8.1%, update 11.4%, top 1.2% of its own cells | s03, s04, r17 |
-| Routing layers | partitions M1 to M6, top to M7 | as set in the flow and held by `scripts/check_targets.tcl` | r17, CI |
-| Static IR drop | 1.0% per partition, 2.0% in the top grid, 3% summed | lane 0.38%, update 0.38%; top grid 1.68% (VDD) and 1.53% (VSS); summed at the partitions' pins 2.06% at most (`make ir-sum`) (estimates, typical-only SRAM views) | s03, s04, r17 |
-| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, update PASS, top OPEN (29 passed; electrical open) | s03, s04, r17 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | m02, r17 |
+| Area at the outline of RTL freeze | lane 12,900, update 11,000, top 75,600 um² | 12,860, 10,991, 75,507 um² | s05, s06, r18 |
+| SLVT share | at most 35% per level | lane 8.1%, update 11.4%, top 0.3% of its own cells | s03, s04, r18 |
+| Routing layers | partitions M1 to M6, top to M7 | as set in the flow and held by `scripts/check_targets.tcl` | r18, CI |
+| Static IR drop | 1.0% per partition, 2.0% in the top grid, 3% summed | lane 0.38%, update 0.38%; top grid 1.67% (VDD) and 1.52% (VSS); summed at the partitions' pins 2.06% at most (`make ir-sum`) (estimates, typical-only SRAM views) | s03, s04, r18 |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, update PASS (release runs); top FAIL, 28 passed, clocks failed (port register skew) | s05, s06, r19 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r18 |
 | Coverage | 90% of lines and branches | passes at every level | sign-off `coverage` |
 | Scan chains | every flop on a chain, shift through every chain | 13 chains at the top, 2 per lane, 3 in the update; every chain shifts on the final netlists | `make scan-shift` |
 
@@ -95,27 +97,23 @@ Build results go to `build/`, which may be a link to a cache folder.
 
 ## Open items
 
-- The top is not signed off (run r17). 17 pins are over the 320 ps slew
-  limit at SS, worst 471.2 ps, on header and broadcast wires that cross
-  `u_update` and `u_lane0`, where no repeater can stand. The ECO stage
-  buffered them on the extracted wires, but its buffers were legalized
-  into the channels up to 75 um away and its reroute moved the wires; the
-  fill stage's swaps to SL twins took the count from about 30 to 17. A
-  repeater site in the band, or a stronger driver at the partition edge,
-  is the next step (record r17).
-- Flat timing across the levels misses hold on four `bc_data` outputs of
-  the update partition into `u_broadcast_stage0` by up to 6.8 ps at FF,
-  and setup on three header inputs by up to 19.2 ps at SS, which the top's
-  own sign-off meets (record f02). The one budget revision is spent, so
-  both stay with the top: its hold margin toward the partitions, and the
-  header inputs' setup under the flat mean arrival.
+- The top is not signed off (run r19). The skew of its port registers at
+  SS is over the 50 ps limit. The tree stage balances the top's leaves at
+  FF with regular-threshold delay buffers, so the leaves without them lie
+  early at SS (68.6 ps in run r18). The ECO stage of run r19 delays those
+  leaves and brought all but the reset synchronizer's within the limit;
+  that one stayed at 50.4 ps, since its delay was capped at 5 ps late at
+  FF. The cap is 10 ps in the committed ECO stage, whose run had not ended
+  when this was written (records r18 and r19).
+- The hold margin of 24 ps toward the partitions' outputs rests on one
+  path, the update partition's `bc_data[33]` (record r18). The other
+  outputs' view arcs have not been compared with their netlists.
+- Flat timing passes on run r18; it has not been run on run r19's final
+  netlist, whose ECO added clock leaf delays and hold buffers.
 - The top's IR drop rests on a modeled 40 um bump array (specification,
   section Power grid). A grid model of the review put other array
   positions at 2.2% to 2.8% with the grid of run r15, which sign-off has
   not run; the margin feeds of run r17 have not been tried there.
-- The partitions' register latency for the top's tree is taken with an
-  ideal slew on `clk`; with the 30 ps that the top delivers, the update
-  partition's figure is about 5 ps later at FF (design review, row P10).
 - The die ratio is 2.3:1 against the planned 2.5:1, because the SRAM
   columns fix the height and 54% utilization and 12 um channels fix the
   width (specification, section Floorplan).
@@ -136,4 +134,5 @@ Build results go to `build/`, which may be a link to a cache folder.
 - No SDC sets a clock-path slew limit, so `make clock-slew` only states
   that; the sign-off clock slew check covers the limit at TT.
 - A rebuild of the partitions and the top from a clean checkout at the
-  pinned thread counts has not been compared with runs s03, s04 and r17.
+  pinned thread counts (`make signoff`) has not been run, so no figure
+  here has been compared with a clean rebuild.
