@@ -95,7 +95,15 @@ would have put it 9.7 ps late at FF, over the 5 ps cap.
      - 0
      - 39 on 25 leaves
 
-The next ECO caps a delayed leaf at 10 ps late at FF, which gives the
-synchronizer's leaf its second buffer, and repairs hold 5 ps past the
-ECO's margin, since this reroute took up to 11.3 ps of hold from the
-header inputs.
+Run r20 tried the ECO once more with a delayed leaf allowed up to 10 ps
+late at FF, which gave the synchronizer's leaf its second buffer (41
+buffers in all), and with hold repaired 5 ps past the ECO's margin, since
+this reroute took up to 11.3 ps of hold from the header inputs. Its 676
+cells were legalized within 10 um and its reroute of 1,609 nets ended with
+2 markers, but the stage stopped on its own check that every net keeps its
+wires::
+
+    Error: eco.tcl, 254 ECO: 1 nets have no wires, among them net8524
+
+The net was not examined further in this session, and nothing of run r20
+was kept. The committed ECO stage is that of run r19.

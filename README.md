@@ -103,13 +103,12 @@ Build results go to `build/`, which may be a link to a cache folder.
   early at SS (68.6 ps in run r18). The ECO stage of run r19 delays those
   leaves and brought all but the reset synchronizer's within the limit;
   that one stayed at 50.4 ps, since its delay was capped at 5 ps late at
-  FF. The cap is 10 ps in the committed ECO stage, whose run had not ended
-  when this was written (records r18 and r19).
+  FF. A third ECO (run r20) with a 10 ps cap and 5 ps more hold margin
+  stopped on its own check, one net without wires after the reroute, which
+  has not been examined (records r18 and r19).
 - The hold margin of 24 ps toward the partitions' outputs rests on one
   path, the update partition's `bc_data[33]` (record r18). The other
   outputs' view arcs have not been compared with their netlists.
-- Flat timing passes on run r18; it has not been run on run r19's final
-  netlist, whose ECO added clock leaf delays and hold buffers.
 - The top's IR drop rests on a modeled 40 um bump array (specification,
   section Power grid). A grid model of the review put other array
   positions at 2.2% to 2.8% with the grid of run r15, which sign-off has
