@@ -107,3 +107,22 @@ wires::
 
 The net was not examined further in this session, and nothing of run r20
 was kept. The committed ECO stage is that of run r19.
+
+Flat timing and the own checks (f04)
+------------------------------------
+
+``make flat-timing`` on run r19's final netlist, with the partitions of
+runs s03 and s04, passes both modes::
+
+    func  SS worst setup     20.1 ps, tns       0.0 ps, worst hold     17.0 ps
+    func  FF worst setup    306.6 ps, tns       0.0 ps, worst hold      1.3 ps
+    shift SS worst setup    381.1 ps, tns       0.0 ps, worst hold     17.0 ps
+    shift FF worst setup    635.6 ps, tns       0.0 ps, worst hold      1.8 ps
+
+Hold at FF has 1.3 ps left, against 5.6 ps on run r18, where the delayed
+leaves made the header stage's registers later. On the same database
+``make check-targets`` passes 35 of 35 targets, ``make scan-shift`` shifts
+through all 13 chains, ``make four-state`` passes, the top's SLVT share is
+0.3% of its own cells, ``make ir-sum`` finds 2.06% at most summed at the
+partitions' pins, and ``make clock-slew`` states that no SDC sets a clock
+path limit.

@@ -242,6 +242,16 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 0 (2 router markers against the dropped blockages)
      - SIGNOFF FAIL; clocks failed (port register skew 50.4 ps at SS on ``u_core_reset_sync``), slack passes (record r19)
+   * - f04
+     - all
+     - flat timing across the levels on run r19
+     - flat timing
+     - +20.1
+     - 0
+     - +1.3 (FF)
+     -
+     -
+     - PASS in func and shift (record r19)
    * - r20
      - lfib_top
      - ECO of run r19 with a delayed leaf allowed 10 ps late at FF and hold repaired 5 ps further

@@ -22,7 +22,7 @@ The top's last whole sign-off run (run r19) fails one check, the skew of
 its port registers at SS: one register lies 50.4 ps from the mean, against
 50 ps. Slew on the wires that cross the partitions, setup and hold in the
 top's sign-off, IR drop, DRC and LVS pass, and flat timing across the
-levels passes in both modes (run r18). What is open is listed below and in
+levels passes in both modes (run r19, record f04). What is open is listed below and in
 `signoff/pending`. Release 1.0 is not declared.
 
 RTL freeze is declared at commit 77fedc0. Later RTL changes need a reason
@@ -42,8 +42,8 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Lookups per cycle with AHB writes | at least 3.75 | 3.97 | bench `workload` |
 | Lookup latency | at most 15 cycles | 12 cycles | bench `workload` |
 | Placed setup slack at SS, func and shift | no worse than -50 ps | lane +53.9 / +6653, update +157.0 / +774.5, top +110.1 / +904.6 ps | r02, r05, r06 |
-| Routed setup at SS, hold at FF, with extracted parasitics | met | lane +20.1 / +3.0 ps, update +219.3 / +5.6 ps, top +128.7 / +8.7 ps | s05, s06, r18 |
-| Flat timing across the levels, func and shift | met | setup +20.1 ps at SS, hold +5.6 ps at FF (func); +381.7 / +5.6 ps (shift) | f03 (run r18) |
+| Routed setup at SS, hold at FF, with extracted parasitics | met | lane +20.1 / +3.0 ps, update +219.3 / +5.6 ps, top +136.6 / +4.5 ps | s05, s06, r19 |
+| Flat timing across the levels, func and shift | met | setup +20.1 ps at SS, hold +1.3 ps at FF (func); +381.1 / +1.8 ps (shift) | f04 (run r19) |
 | Port register skew at SS | at most 50 ps | top 68.6 ps (r18), 50.4 ps (r19, one register) | r18, r19 |
 | Clock slew at TT | at most 60 ps | lane 43.2, update 57.0, top 21.1 ps | s05, s06, r18 |
 | Slew at SS | at most 320 ps, 20% margin on the crossings | partitions met; top met, worst at a crossing load 174.4 ps | s05, s06, r18 |
