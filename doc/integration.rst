@@ -998,14 +998,16 @@ given.
 Known limits
 ============
 
-* Clock check (run r18). Sign-off fails the top on the skew of its port
-  registers at SS in ``func``, 68.6 ps from the mean of 517.2 ps against a
-  limit of 50 ps, with 117 of the 1,155 port registers over. The earliest
-  is ``u_header_stage_a/header_out[480]`` at 448.6 ps. At SS the registers
-  of ``u_header_stage_a`` average 496.1 ps and those of
-  ``u_header_stage_b`` 533.0 ps. At TT (38.8 ps) and FF (24.7 ps) the check
-  passes. The sign-off slack check and flat timing meet setup and hold with
-  this skew.
+* Clock check (runs r18 and r19). Sign-off fails the top on the skew of
+  its port registers at SS in ``func``. In run r18 it was 68.6 ps from the
+  mean of 517.2 ps against a limit of 50 ps, with 117 of the 1,155 port
+  registers over, the earliest ``u_header_stage_a/header_out[480]`` at
+  448.6 ps. The ECO of run r19 delays the early leaves, and leaves one
+  register over, ``u_core_reset_sync/q`` at 50.4 ps from the mean of
+  523.7 ps. At TT and FF the check passes. The sign-off slack check and
+  flat timing (record f04) meet setup and hold with this skew. The figures
+  in the tables of this document are those of run r18 where they do not
+  name run r19.
 * The top's hold repair gives its 81 registers that capture a partition
   output 24 ps more hold uncertainty than the constraints' 8 ps, because
   the partitions' timing views give longer minimum delays to their outputs
