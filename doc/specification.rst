@@ -898,7 +898,12 @@ extracted route of run r18 against the 50 ps that a port register may lie
 from the mean. The ECO stage therefore reads every leaf's extracted
 arrival at SS and FF, and gives each leaf more than 30 ps early at SS the
 number of regular BUFx2, up to 3, that brings it nearest the mean at both
-corners without making it more than 5 ps late at FF. The partition's register latency is the
+corners without making it more than 10 ps late at FF. With a 5 ps cap (run
+r19) the reset synchronizer's leaf, 13.5 ps early at FF, got one buffer and
+its register stayed 50.4 ps early at SS. The buffers are inserted after the
+incremental global route has started, since a net made before it may get no
+route guides, and the stage stops if any net that it routes again has none.
+The partition's register latency is the
 mean clock latency of its registers at each corner, which the partition's
 flow writes beside each timing view (``abstract/LEVEL_CORNER.clock``). The
 first tree took the mean of the view's shortest and longest clock tree

@@ -29,14 +29,34 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [signature $inst]
 }
 
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
+set partition_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set partition_masters [[$inst getMaster] getName] [$inst getMaster]
+  }
+}
+proc partitions_as {type} {
+  dict for {name master} $::partition_masters {
+    $master setType $type
+  }
+}
+
+partitions_as COVER
+global_route -start_incremental
+partitions_as BLOCK
+
 # clock leaves of the top's registers at both corners
 # The tree stage balances the leaves at FF, where the early ones get regular-threshold delay buffers that slow 2.0
 # times to SS, so on the extracted route of run r18 the leaves without them came 64 to 70 ps early at SS against
 # the 50 ps that sign-off allows a port register (19 to 22 ps early at FF). Each leaf more than 30 ps early at SS
 # gets the number of regular BUFx2 ahead of it, up to 3, that brings its registers nearest the mean of the top's
-# registers at both corners, but no more than 5 ps late at FF. Three buffers on the earliest leaves put them 12 ps
-# late at FF, and the hold repair that followed needed buffers that could not be legalized within 10 um. The steps
-# are those of the tree stage.
+# registers at both corners, but no more than 10 ps late at FF. Three buffers on the earliest leaves put them 12 ps
+# late at FF and called for more hold repair, while with 5 ps the reset synchronizer's leaf, 13.5 ps early at FF,
+# got one and its registers stayed 50.4 ps early at SS (run r19). The steps are those of the tree stage.
+# The buffers are inserted once the incremental global route has started, so that it routes their new nets. Inserted
+# before it, the net between the synchronizer's second delay buffer and its leaf got no route guides and was left
+# without wires (run r20).
 set leaves {}
 foreach pin [all_registers -clock_pins] {
   if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
@@ -61,7 +81,7 @@ dict for {driver arrivals} $leaves {
   }
   set count 0
   set worst [expr {max(abs($lag_ss), abs($lag_ff))}]
-  for {set trial 1} {$trial <= 3 && $lag_ff + 11.6 * $trial <= 5.0} {incr trial} {
+  for {set trial 1} {$trial <= 3 && $lag_ff + 11.6 * $trial <= 10.0} {incr trial} {
     set trial_worst [expr {max(abs($lag_ss + 23.6 * $trial), abs($lag_ff + 11.6 * $trial))}]
     if {$trial_worst < $worst} {
       set count $trial
@@ -80,28 +100,15 @@ dict for {driver arrivals} $leaves {
 close $report
 puts "ECO: [llength $leaf_buffers] delay buffers ahead of [dict size $leaves] register leaves"
 
-set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
-set partition_masters {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    dict set partition_masters [[$inst getMaster] getName] [$inst getMaster]
-  }
-}
-proc partitions_as {type} {
-  dict for {name master} $::partition_masters {
-    $master setType $type
-  }
-}
-
-partitions_as COVER
-global_route -start_incremental
-partitions_as BLOCK
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 # Setup is mended by sizing and threshold swaps only, since a buffer that repair puts along a crossing would
 # stand over a partition.
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering
+# Routing the clock leaves' nets and the hold buffers again took up to 11.3 ps of hold from the header inputs
+# between this repair and the final extraction (run r19: +10.0 ps here, -0.9 ps final at hdr_in[0]), so the ECO
+# repairs hold 5 ps further than ECO_HOLD_MARGIN.
 set cells [cell_names]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN) + 5}] -max_buffer_percent 10
 place_hold_buffers $cells
 
 # A hold buffer beside a partition pin stands in the channel or margin next to it, clear of the partition's halo,
@@ -227,6 +234,18 @@ puts "ECO: [dict size $touched] nets to route again"
 partitions_as COVER
 global_route -end_incremental -allow_congestion -congestion_report_file reports/congestion_eco.rpt
 partitions_as BLOCK
+
+# Every net to be routed again needs route guides, since the detailed router leaves a net without them unrouted:
+# the stage stops here rather than after the detailed route.
+set unguided {}
+dict for {name net} $touched {
+  if {[$net getITermCount] + [$net getBTermCount] >= 2 && [llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided]} {
+  error "ECO: [llength $unguided] nets to route again have no route guides, among them [lrange $unguided 0 9]"
+}
 
 # The full route ends with some 20 markers against the top's own M6 blockages beside the partitions' pin columns,
 # which the fill stage drops, and no pass removes them, so the ECO's route stops after 20 passes.
