@@ -34,3 +34,9 @@ handoff: flow flow-lfib_top
 	  done && \
 	  cp constraints/$$level.sdc constraints/$${level}_shift.sdc build/handoff/$$level/ || exit 1; \
 	done
+
+# a build beside this one (BEFORE, a project root) against this one: layout files and sign-off figures, level by level
+.PHONY: compare-builds
+compare-builds:
+	@test -n "$(BEFORE)" || { echo "compare-builds: set BEFORE to the other build's project root"; exit 1; }
+	python3 scripts/compare_builds.py $(BEFORE) .
