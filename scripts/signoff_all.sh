@@ -7,12 +7,20 @@ source scripts/steps.sh
 
 # layouts: the partitions side by side, then the top on their views
 step flow_partitions make --no-print-directory -j 2 FLOW_THREADS=6 flow-lfib_lane flow-lfib_update
-step flow_top make --no-print-directory FLOW_THREADS=14 flow-lfib_top
 
-# sign-off of every level, partitions first
-step signoff_lane signoff run signoff/lfib_lane.toml -j 8 --out build/signoff/lfib_lane
-step signoff_update signoff run signoff/lfib_update.toml -j 8 --out build/signoff/lfib_update
-step signoff_top signoff run signoff/lfib_top.toml -j 8 --out build/signoff/lfib_top
+# sign-off of the partitions while the top is built, their figures recorded in runs/signoff.csv
+( signoff run signoff/lfib_lane.toml -j 4 --record --out build/signoff/lfib_lane > "${step_logs}/signoff_lane.out" 2>&1
+  echo $? > "${step_logs}/signoff_lane.rc"
+  signoff run signoff/lfib_update.toml -j 4 --record --out build/signoff/lfib_update > "${step_logs}/signoff_update.out" 2>&1
+  echo $? > "${step_logs}/signoff_update.rc" ) &
+partitions=$!
+step flow_top make --no-print-directory FLOW_THREADS=14 flow-lfib_top
+wait $partitions
+step signoff_lane bash -c "cat ${step_logs}/signoff_lane.out; exit \$(cat ${step_logs}/signoff_lane.rc)"
+step signoff_update bash -c "cat ${step_logs}/signoff_update.out; exit \$(cat ${step_logs}/signoff_update.rc)"
+
+# sign-off of the top, once the partitions have passed theirs
+step signoff_top signoff run signoff/lfib_top.toml -j 14 --record --out build/signoff/lfib_top
 
 # own checks
 step targets make --no-print-directory check-targets
