@@ -903,6 +903,13 @@ r19) the reset synchronizer's leaf, 13.5 ps early at FF, got one buffer and
 its register stayed 50.4 ps early at SS. The buffers are inserted after the
 incremental global route has started, since a net made before it may get no
 route guides, and the stage stops if any net that it routes again has none.
+The ECO times its new buffers without wires, since their nets are not in
+the extraction that it reads, and a buffer far from its driver takes the
+wire's slow slew: on run r21 the synchronizer's leaf came 27 ps late at FF
+and hold into it failed by 9.7 ps in sign-off. A hold ECO stage therefore
+follows, which extracts the ECO's route, repairs hold on it with the ECO's
+margins and steps, and routes again only the nets that it changes.
+
 The partition's register latency is the
 mean clock latency of its registers at each corner, which the partition's
 flow writes beside each timing view (``abstract/LEVEL_CORNER.clock``). The
