@@ -262,6 +262,16 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 2 router markers
      - stopped by the ECO's check: one net (``net8524``) without wires after the reroute (record r19)
+   * - r21
+     - lfib_top
+     - ECO of run r20 with the leaf buffers inserted once the incremental global route has started, and a check that every net to be routed again has guides
+     - ECO, sign-off of slack and clocks
+     - +137.4
+     - 0
+     - -9.7 (FF, sign-off)
+     - 0
+     - 2 router markers
+     - port register skew 40.4 ps at SS, clocks pass; hold misses at 2 endpoints into the reset synchronizer (record r21)
    * - s01
      - lfib_lane
      - whole sign-off run with --record
