@@ -40,3 +40,13 @@ handoff: flow flow-lfib_top
 compare-builds:
 	@test -n "$(BEFORE)" || { echo "compare-builds: set BEFORE to the other build's project root"; exit 1; }
 	python3 scripts/compare_builds.py $(BEFORE) .
+
+# clk on the top's final layout, one session a corner: the top's registers and each partition's against their mean
+.PHONY: clock-table
+clock-table:
+	@mkdir -p $(FLOW_BUILD)/checks
+	@for corner in SS TT FF; do \
+	  env $(top_environment) FLOW_BUILD=$(FLOW_BUILD) CORNER=$$corner openroad -exit -no_init -no_splash -threads 2 $(FLOW_ROOT)/scripts/clock_table.tcl \
+	    > $(FLOW_BUILD)/checks/clock_table_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/checks/clock_table_$$corner.log; exit 1; }; \
+	  grep -E '^(SS|TT|FF) ' $(FLOW_BUILD)/checks/clock_table_$$corner.log; \
+	done
