@@ -69,3 +69,14 @@ A new stage, ``5_4_eco_hold``, follows the ECO: it extracts the ECO's
 route, repairs hold once more on it (``ECO_HOLD_MARGIN``, 10 ps, with the
 partition hold margin), places and legalizes the new buffers with the
 ECO's own steps and checks, and routes again only the nets that it changed.
+
+A trial of the stage on run r21's ECO, on 8 threads rather than the pinned
+14 and so not a result of the committed flow, found 23 endpoints under the
+margin, added 25 hold buffers, legalized 48 cells within 10 um and routed
+78 nets again, with the 2 old markers left. The repair's own report after
+the hold chains were reconnected read -14.0 ps at FF, since the moved
+chains and new nets have no extraction yet; on the trial's extracted route
+the flow's timing was setup +139.5 ps at SS and hold +10.9 ps at FF (+10.6
+ps with the partition hold margin). The detailed router's first two passes
+each cover the whole die, so the stage took about 60 minutes with other
+runs beside it.
