@@ -92,6 +92,8 @@ Debian's `rumur`. Everything else is in this repository.
 | `make mutant-proofs` | the SBY proofs that mutants 25 and 101 of the sign-off draw are equivalent under the stated conditions, each with a run that must fail (record m03), outside CI |
 | `make flow-lfib_lane`, `make flow-lfib_update`, `make flow-lfib_top` | one level through its stages; a stage reruns only when the checksum of its inputs changes |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
+| `make compare-builds BEFORE=DIR` | another build's final layout files (SHA-256 without their dates of writing) and sign-off figures against this one's, level by level |
+| `make clock-table` | `clk` on the top's final layout at SS, TT and FF, one session a corner: the top's registers and each partition's registers against their mean |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
