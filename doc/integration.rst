@@ -9,21 +9,22 @@ north edge and the header bus on its east edge. The AHB-Lite port enters on
 the west edge. Ports, memory map and registers are given in Kowloon-LFIB
 Interface, and the function behind them in Kowloon-LFIB Specification.
 
-The block is not signed off. Both partitions pass sign-off (``lfib_lane``
-in runs s03 and s05, ``lfib_update`` in runs s04 and s06, the second of
-each a release run), and flat timing on run r18 passes both modes. The
-top's latest sign-off, run r19, gives SIGNOFF FAIL with 28 checks passed
-and one failed, the clock check, because the reset synchronizer's register
-lies 50.4 ps from the mean clock arrival at SS, against a limit of 50 ps
-(68.6 ps and 117 registers in run r18). The failure is listed in the
-sign-off pending list and under Known limits. Most figures below are those
-of run r18, whose ECO run r19 repeated with delays on the early clock
-leaves.
+The block is signed off. Run c01 rebuilt every level from a fresh clone,
+and the sign-off command gives SIGNOFF PASS for ``lfib_lane``,
+``lfib_update`` and ``lfib_top``, with an empty pending list; the
+partitions' release runs (s07 and s08) pass too. Flat timing across the
+levels passes in both modes on run c01.
+The top's release run is not recorded here.
 
-Each figure names the run that made it, which is r18 for the top, s03 for
-the lane, s04 for the update partition and flat timing on run r18 for the
-whole design. All timing, power and IR figures rest on the SRAM models,
-which have a typical view only, and are estimates.
+The layouts are those of run c01, which rebuilt every level from a fresh
+clone with ``make signoff`` at the pinned thread counts. Its partitions are
+byte for byte those of runs s03 and s04, and the top's route up to its
+ECO stages is byte for byte that of run r18, so the tables of the
+outline, pins, port spans, grid and scan chains below, which name run r18,
+hold for run c01. The ECO stages resize and add cells, so each table of
+final figures names the run that it was measured on. All timing, power and
+IR figures rest on the SRAM models, which have a typical view only, and
+are estimates.
 
 Outline
 =======
@@ -259,7 +260,7 @@ own registers, and a partition's from the mean arrival at its own
 registers. The figures below were measured by sign-off with a
 ``BUFx2_ASAP7_75t_R`` driving ``clk``, as the constraints set it.
 
-.. list-table:: ``clk`` at the top's registers (run r18, sign-off)
+.. list-table:: ``clk`` at the top's registers (run c01, sign-off and ``make clock-table``)
    :header-rows: 1
 
    * - Figure
@@ -267,27 +268,27 @@ registers. The figures below were measured by sign-off with a
      - TT (ps)
      - FF (ps)
    * - mean insertion delay
-     - 517.2
-     - 387.7
-     - 310.3
+     - 524.5
+     - 392.5
+     - 313.7
    * - earliest to latest register
-     - 447.6 to 565.1
-     - 348.2 to 421.4
-     - 287.8 to 335.2
+     - 497.0 to 565.1
+     - 369.8 to 421.4
+     - 291.0 to 335.2
    * - skew (latest minus earliest)
-     - 117.5
-     - 73.2
-     - 47.4
+     - 68.1
+     - 51.6
+     - 44.2
    * - skew of the port registers from the mean (limit 50 ps in ``func``)
-     - 68.6 (fails)
-     - 38.8
-     - 24.7
+     - 40.3
+     - 28.7
+     - 21.2
    * - mean insertion delay with an ideal edge at the pin (the ``.clock`` view)
-     - 500.3
-     - 376.9
-     - 303.0
+     - 507.5
+     - 381.7
+     - 306.5
 
-The clock slew is 21.1 ps at TT (limit 60 ps).
+The clock slew at the registers is 16.5 ps at TT (limit 60 ps), run c01.
 
 Each partition's ``clk`` pin is driven by a ``BUFx12_ASAP7_75t_SL`` beside
 it. Delay buffers ahead of that driver, a mix of ``BUFx2_ASAP7_75t_R`` and
@@ -298,7 +299,7 @@ pin arrival plus the figure of its ``.clock`` view (see Hand-off views).
 On the final extracted layout they stand as follows against the mean of
 the top's registers.
 
-.. list-table:: Partition registers in the top's tree (run r18, final layout)
+.. list-table:: Partition registers in the top's tree (run c01, final layout, ``make clock-table``)
    :header-rows: 1
 
    * - Instance
@@ -310,39 +311,46 @@ the top's registers.
      - FF (ps)
    * - ``u_update``
      - 1 BUFx2, 8 BUFx4
-     - 404.7
-     - 242.7
-     - +1.1
-     - +0.9
-     - +3.8
+     - 404.8
+     - 242.8
+     - -6.1
+     - -3.9
+     - +0.4
    * - ``u_lane0``
      - 6 BUFx4
-     - 331.4
-     - 197.2
-     - +6.6
-     - +4.4
-     - +7.2
+     - 331.5
+     - 197.3
+     - -0.6
+     - -0.4
+     - +3.8
    * - ``u_lane1``
      - 1 BUFx2, 4 BUFx4
-     - 327.3
+     - 327.4
      - 194.0
-     - +2.5
-     - +1.7
-     - +4.0
+     - -4.7
+     - -3.1
+     - +0.6
    * - ``u_lane2``
      - 6 BUFx4
-     - 311.7
+     - 311.8
      - 186.7
-     - -13.1
-     - -9.1
-     - -3.3
+     - -20.3
+     - -13.9
+     - -6.7
    * - ``u_lane3``
      - 2 BUFx2, 4 BUFx4
-     - 326.9
-     - 192.6
-     - +2.1
-     - +0.7
-     - +2.6
+     - 327.0
+     - 192.7
+     - -5.1
+     - -4.1
+     - -0.8
+
+The partitions' pins and delay buffers are those of run r18: the ECO
+stages that followed delayed some of the top's own leaves, which moved the
+mean of the top's registers 7.3 ps later at SS (517.2 to 524.5 ps) and
+3.4 ps later at FF, so the partitions now lie earlier against it than in
+run r18. ``u_lane2`` is the earliest, 20.3 ps at SS. Flat timing, which
+counts every level's registers, meets setup and hold with this offset.
 
 The partitions' ``.clock`` figures assume a slew of 20, 15 and 12 ps at
 the ``clk`` pin at SS, TT and FF. The pin drivers deliver 17.0 to 20.5 ps
@@ -688,14 +696,14 @@ grid, which together use the limit of 3% per rail at 0.7 V.
      - 2.0%
      - 1.67% (11.7 mV, at ``u_update``)
      - 1.52% (10.7 mV, at ``u_lane0``)
-     - r18
+     - c01
    * - summed at the partitions' pins, worst
      - 3.0%
      - 2.06% (``u_update``)
      - 1.91% (``u_lane0``)
-     - r18, s03, s04
+     - c01
 
-The block takes 305 mW at TT on the ``workload`` bench run (run r18), of
+The block takes 305.4 mW at TT on the ``workload`` bench run (run c01), of
 which 58.5 mW is each lane's own (run s03) and 56.0 mW the update
 partition's (run s04). The 45 SRAM macros are counted at fixed powers, 4 mW
 per 256x64 and 2.5 mW per 256x32 or 256x34 macro (142.5 mW in all), so
@@ -762,9 +770,9 @@ lengths and polarities.
 
 To shift, hold ``scan_en`` at 1 and run ``clk`` and ``hclk`` at the 10 ns
 period of the ``shift`` constraints. A full load takes 1,295 cycles, set by
-the lane chains. In ``shift`` the top's sign-off gave +374.3 ps of setup
-at SS and +8.7 ps of hold at FF (run r18), and flat timing on run r18 gave
-+381.7 ps and +5.6 ps.
+the lane chains. In ``shift`` the top's sign-off gave +363.9 ps of setup
+at SS and +11.9 ps of hold at FF (run c01), and flat timing on run c01
+gave +380.3 ps and +5.6 ps.
 
 Lookup and header ports
 =======================
@@ -802,8 +810,8 @@ The header bus passes exactly two register stages inside the outline, so
 The stages keep passing data during either reset. In ``shift`` they belong
 to the top's chains, so ``hdr_out`` toggles during shift. In the top's
 sign-off the header outputs hold the worst setup path (``hdr_out[436]``,
-+128.7 ps at SS) and the header inputs meet setup by at least +172.0 ps
-at SS (``hdr_in[279]``), run r18.
++137.4 ps at SS, run c01); the header inputs met setup by at least +172.0
+ps at SS (``hdr_in[279]``) in run r18.
 
 Hand-off views
 ==============
@@ -814,9 +822,8 @@ Hand-off views
 (``lfib_top_SS.spef``, for example). A missing view stops it. Each view is
 written from the final layout, and each timing view in a session of its
 own, from the ``func`` constraints without driving cells and with
-``scan_en`` free, so that the scan arcs stay in the model. The copies now
-in ``build/handoff`` are older than run r18, since ``make handoff`` has not
-been run since.
+``scan_en`` free, so that the scan arcs stay in the model. ``make
+handoff`` was run on the build of run c01.
 
 A view is read back when a step of this project reads it for a further
 result. A view that nothing reads back is unchecked. The Liberty views
@@ -900,7 +907,7 @@ r18.
      - the top's clock tree stage, which balances the tree on it
      - assumes 12 ps
 
-.. list-table:: Top views (``lfib_top``, run r18)
+.. list-table:: Top views (``lfib_top``, run c01)
    :header-rows: 1
    :widths: 12 28 8 40 12
 
@@ -983,31 +990,30 @@ given.
      - 192.43
      - 146.46
      - 120.26
-     - s03, written again for r18
+     - s03, written again for r18; c01 (the same)
    * - ``lfib_update``
      - 113.58
      - 86.82
      - 71.33
-     - s04, written again for r18
+     - s04, written again for r18; c01 (the same)
    * - ``lfib_top``
-     - 500.32
-     - 376.89
-     - 303.02
-     - r18
+     - 507.53
+     - 381.70
+     - 306.45
+     - c01
 
 Known limits
 ============
 
-* Clock check (runs r18 and r19). Sign-off fails the top on the skew of
-  its port registers at SS in ``func``. In run r18 it was 68.6 ps from the
-  mean of 517.2 ps against a limit of 50 ps, with 117 of the 1,155 port
-  registers over, the earliest ``u_header_stage_a/header_out[480]`` at
-  448.6 ps. The ECO of run r19 delays the early leaves, and leaves one
-  register over, ``u_core_reset_sync/q`` at 50.4 ps from the mean of
-  523.7 ps. At TT and FF the check passes. The sign-off slack check and
-  flat timing (record f04) meet setup and hold with this skew. The figures
-  in the tables of this document are those of run r18 where they do not
-  name run r19.
+* Port register skew (runs r18 to r21 and c01). The clock tree stage
+  balances the top's leaves at FF, so leaves without delay buffers lay up
+  to 68.6 ps early at SS in run r18. The ECO stage delays them with
+  regular-threshold buffers chosen from modeled delays, and the hold ECO
+  that follows repairs the hold that those delays cost. In run c01 the
+  port registers lie within 40.3 ps of the mean at SS, and the reset
+  synchronizer's register, whose leaf is fed across 154 um of wire, comes
+  27 ps after the mean at FF where the model expected 10 ps. The margin to
+  the limit is thus 9.7 ps at SS.
 * The top's hold repair gives its 81 registers that capture a partition
   output 24 ps more hold uncertainty than the constraints' 8 ps, because
   the partitions' timing views give longer minimum delays to their outputs

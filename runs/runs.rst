@@ -272,6 +272,36 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 2 router markers
      - port register skew 40.4 ps at SS, clocks pass; hold misses at 2 endpoints into the reset synchronizer (record r21)
+   * - c01
+     - all
+     - ``make signoff`` from a fresh clone: every level rebuilt on the pinned thread counts, with the hold ECO stage, ``signoff run --record`` on each level, flat timing and the own checks
+     - sign-off
+     - +137.4 (top)
+     - 0
+     - +11.9 (FF, top); flat +5.6 (FF)
+     - 0
+     - 0 (2 router markers against the dropped blockages)
+     - SIGNOFF PASS at every level (27, 27 and 29 checks); partitions byte for byte as s03 and s04 (record c01)
+   * - s07
+     - lfib_lane
+     - release run (``--release``) on the database of run c01, byte for byte that of run s03
+     - sign-off
+     - +20.1
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, lock compared (record c01)
+   * - s08
+     - lfib_update
+     - release run (``--release``) on the database of run c01, byte for byte that of run s04
+     - sign-off
+     - +219.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, lock compared (record c01)
    * - s01
      - lfib_lane
      - whole sign-off run with --record

@@ -9,32 +9,34 @@ the 500 MHz fabric clock and a SEC-DED shadow of all three tables, and
 broadcasts ordered writes to the lanes. The top carries the parser's 576-bit
 header bus through two register stages. There are 45 SRAM macros.
 
-![lfib_top, routed (run r18), M3 to M7](doc/images/lfib_top.png)
+![lfib_top, routed (run c01), M3 to M7](doc/images/lfib_top.png)
 
-The routed block (run r18): the update partition at the west end and the
+The routed block (run c01): the update partition at the west end and the
 four lanes, the channels between them, and the M6 band across the middle,
 where the header and broadcast buses cross the partitions on designed
 repeaters. M7 straps run north and south over the whole die.
 
-The design is not signed off. Both partitions are: `signoff run --release`
-gives SIGNOFF PASS for `lfib_lane` and `lfib_update` (runs s05 and s06).
-The top's last whole sign-off run (run r19) fails one check, the skew of
-its port registers at SS: one register lies 50.4 ps from the mean, against
-50 ps. Slew on the wires that cross the partitions, setup and hold in the
-top's sign-off, IR drop, DRC and LVS pass, and flat timing across the
-levels passes in both modes (run r19, record f04). What is open is listed below and in
-`signoff/pending`. Release 1.0 is not declared.
+Every level is signed off. Run c01 rebuilt the three levels from a fresh
+clone with `make signoff` at the pinned thread counts, and `signoff run`
+gives SIGNOFF PASS for `lfib_lane`, `lfib_update` and `lfib_top` (27, 27
+and 29 checks passed, none failed, record c01). Flat timing across the
+levels passes in both modes on the same build (record c01), and the
+pending list is empty. The partitions' release runs (`signoff run
+--release`, runs s07 and s08) give SIGNOFF PASS.
+The top's release run is not recorded at this commit, so release 1.0 is
+not declared.
 
 RTL freeze is declared at commit 77fedc0. Later RTL changes need a reason
 from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named. The RTL is that of commit 77fedc0. The
-partitions' figures (runs s03 to s06) and the top's (runs r18 and r19)
-come from the flow as committed with the top's run records, the
-partitions on 6 threads and the top on 14, as `make signoff` runs them.
-Figures that rest on the typical-only SRAM views are estimates.
+Figures come from the runs named. The RTL is that of commit 77fedc0. Run
+c01 is `make signoff` from a fresh clone at commit 9cd2b4b, whose flow is
+that of every later commit: the partitions on 6 threads and the top on 14
+(record c01). Its partitions are byte for byte those of runs s03 and s04,
+so figures of those runs stand for it. Figures that rest on the
+typical-only SRAM views are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -42,21 +44,21 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Lookups per cycle with AHB writes | at least 3.75 | 3.97 | bench `workload` |
 | Lookup latency | at most 15 cycles | 12 cycles | bench `workload` |
 | Placed setup slack at SS, func and shift | no worse than -50 ps | lane +53.9 / +6653, update +157.0 / +774.5, top +110.1 / +904.6 ps | r02, r05, r06 |
-| Routed setup at SS, hold at FF, with extracted parasitics | met | lane +20.1 / +3.0 ps, update +219.3 / +5.6 ps, top +136.6 / +4.5 ps | s05, s06, r19 |
-| Flat timing across the levels, func and shift | met | setup +20.1 ps at SS, hold +1.3 ps at FF (func); +381.1 / +1.8 ps (shift) | f04 (run r19) |
-| Port register skew at SS | at most 50 ps | top 68.6 ps (r18), 50.4 ps (r19, one register) | r18, r19 |
-| Clock slew at TT | at most 60 ps | lane 43.2, update 57.0, top 21.1 ps | s05, s06, r18 |
-| Slew at SS | at most 320 ps, 20% margin on the crossings | partitions met; top met, worst at a crossing load 174.4 ps | s05, s06, r18 |
-| DRC markers after routing | none | 0 on both partitions, 0 on the top (the deck judged 160 of the top's 798 windows, as sign-off samples them) | s05, s06, r18 |
+| Routed setup at SS, hold at FF, with extracted parasitics | met | lane +20.1 / +3.0 ps, update +219.3 / +5.6 ps, top +137.4 / +11.9 ps | c01 (s03, s04) |
+| Flat timing across the levels, func and shift | met | setup +20.1 ps at SS, hold +5.6 ps at FF (func); +380.3 / +5.6 ps (shift) | c01 |
+| Port register skew at SS | at most 50 ps | top 40.3 ps (28.7 at TT, 21.2 at FF); 68.6 ps in run r18 before the leaf ECO | c01 |
+| Clock slew at TT | at most 60 ps | lane 43.2, update 57.0, top 16.5 ps | c01 (s05, s06) |
+| Slew at SS | at most 320 ps, 20% margin on the crossings | partitions met; top met, worst 202.3 ps at any pin (c01), worst at a crossing load 174.4 ps (r18, not measured again) | c01, r18 |
+| DRC markers after routing | none | 0 on both partitions, 0 on the top (the deck judged 160 of the top's 798 windows, as sign-off samples them) | c01 |
 | Starting utilization per partition | 54% | 53.8% (lane and update) | r02, r05 |
-| Top channels | at most 12 um | 12.0 um | r18, `make check-targets` |
+| Top channels | at most 12 um | 12.0 um | c01, `make check-targets` |
 | Die ratio | about 2.5:1 | 2.3:1 (416.8 x 181.2 um) | r06 |
-| Area at the outline of RTL freeze | lane 12,900, update 11,000, top 75,600 um² | 12,860, 10,991, 75,507 um² | s05, s06, r18 |
+| Area at the outline of RTL freeze | lane 12,900, update 11,000, top 75,600 um² | 12,860, 10,991, 75,507 um² | c01 |
 | SLVT share | at most 35% per level | lane 8.1%, update 11.4%, top 0.3% of its own cells | s03, s04, r18 |
 | Routing layers | partitions M1 to M6, top to M7 | as set in the flow and held by `scripts/check_targets.tcl` | r18, CI |
-| Static IR drop | 1.0% per partition, 2.0% in the top grid, 3% summed | lane 0.38%, update 0.38%; top grid 1.67% (VDD) and 1.52% (VSS); summed at the partitions' pins 2.06% at most (`make ir-sum`) (estimates, typical-only SRAM views) | s03, s04, r18 |
-| Sign-off verdict | SIGNOFF PASS at every level | lane PASS, update PASS (release runs); top FAIL, 28 passed, clocks failed (port register skew) | s05, s06, r19 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | r18 |
+| Static IR drop | 1.0% per partition, 2.0% in the top grid, 3% summed | lane 0.38%, update 0.38%; top grid 1.67% (VDD) and 1.52% (VSS); summed at the partitions' pins 2.06% at most (`make ir-sum`) (estimates, typical-only SRAM views) | c01 |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS (27 checks), update PASS (27), top PASS (29); release runs: lane PASS, update PASS; top not recorded | c01, s07, s08 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | c01 |
 | Coverage | 90% of lines and branches | passes at every level | sign-off `coverage` |
 | Scan chains | every flop on a chain, shift through every chain | 13 chains at the top, 2 per lane, 3 in the update; every chain shifts on the final netlists | `make scan-shift` |
 
@@ -91,7 +93,7 @@ Debian's `rumur`. Everything else is in this repository.
 | `make model` | the two Murphi models, outside CI |
 | `make mutant-proofs` | the SBY proofs that mutants 25 and 101 of the sign-off draw are equivalent under the stated conditions, each with a run that must fail (record m03), outside CI |
 | `make flow-lfib_lane`, `make flow-lfib_update`, `make flow-lfib_top` | one level through its stages; a stage reruns only when the checksum of its inputs changes |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` on each level (the partitions while the top is built) and the own checks |
 | `make compare-builds BEFORE=DIR` | another build's final layout files (SHA-256 without their dates of writing) and sign-off figures against this one's, level by level |
 | `make clock-table` | `clk` on the top's final layout at SS, TT and FF, one session a corner: the top's registers and each partition's registers against their mean |
 
@@ -99,15 +101,13 @@ Build results go to `build/`, which may be a link to a cache folder.
 
 ## Open items
 
-- The top is not signed off (run r19). The skew of its port registers at
-  SS is over the 50 ps limit. The tree stage balances the top's leaves at
-  FF with regular-threshold delay buffers, so the leaves without them lie
-  early at SS (68.6 ps in run r18). The ECO stage of run r19 delays those
-  leaves and brought all but the reset synchronizer's within the limit;
-  that one stayed at 50.4 ps, since its delay was capped at 5 ps late at
-  FF. A third ECO (run r20) with a 10 ps cap and 5 ps more hold margin
-  stopped on its own check, one net without wires after the reroute, which
-  has not been examined (records r18 and r19).
+- Port register skew at SS has 9.7 ps of margin (40.3 ps against 50 ps,
+  run c01). The tree stage balances the top's leaves at FF, and the ECO
+  stage delays the leaves that lie early at SS with buffers chosen from
+  modeled delays, which it times without wires: the reset synchronizer's
+  leaf, fed across 154 um of wire, came 27 ps late at FF where the model
+  allowed 10 ps, and only the hold ECO that follows, timed on the routed
+  ECO, repairs the hold that this costs (record r21).
 - The hold margin of 24 ps toward the partitions' outputs rests on one
   path, the update partition's `bc_data[33]` (record r18). The other
   outputs' view arcs have not been compared with their netlists.
@@ -134,6 +134,7 @@ Build results go to `build/`, which may be a link to a cache folder.
   conditions.
 - No SDC sets a clock-path slew limit, so `make clock-slew` only states
   that; the sign-off clock slew check covers the limit at TT.
-- A rebuild of the partitions and the top from a clean checkout at the
-  pinned thread counts (`make signoff`) has not been run, so no figure
-  here has been compared with a clean rebuild.
+- The ECO and hold ECO stages each run the detailed router's first two
+  passes over the whole die, about 25 minutes each on 14 threads, so the
+  top takes about four hours from synthesis with other runs beside it
+  (record c01).
