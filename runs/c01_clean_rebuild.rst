@@ -173,3 +173,8 @@ r19 (record f04); setup is within 0.8 ps of run r19's.
 2.06% at most summed at the partitions' pins (``u_update``, VDD), as on
 run r19. ``make clock-slew`` states that no SDC sets a clock-path slew
 limit. ``make clock-table`` gave the balance in the integration notes.
+``make scan-shift`` shifted all 18 chains through the final netlists (13
+at the top, 2 in the lane, 3 in the update partition), ``make four-state``
+passed at every level, and ``make slvt-share`` gave the top 37 SLVT cells
+of its 12,034 (0.3%). ``make signoff`` ended with 12 steps passed and none
+failed.

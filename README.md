@@ -54,13 +54,13 @@ typical-only SRAM views are estimates.
 | Top channels | at most 12 um | 12.0 um | c01, `make check-targets` |
 | Die ratio | about 2.5:1 | 2.3:1 (416.8 x 181.2 um) | r06 |
 | Area at the outline of RTL freeze | lane 12,900, update 11,000, top 75,600 um² | 12,860, 10,991, 75,507 um² | c01 |
-| SLVT share | at most 35% per level | lane 8.1%, update 11.4%, top 0.3% of its own cells | s03, s04, r18 |
+| SLVT share | at most 35% per level | lane 8.1%, update 11.4%, top 0.3% of its own cells | c01 (s03, s04) |
 | Routing layers | partitions M1 to M6, top to M7 | as set in the flow and held by `scripts/check_targets.tcl` | r18, CI |
 | Static IR drop | 1.0% per partition, 2.0% in the top grid, 3% summed | lane 0.38%, update 0.38%; top grid 1.67% (VDD) and 1.52% (VSS); summed at the partitions' pins 2.06% at most (`make ir-sum`) (estimates, typical-only SRAM views) | c01 |
 | Sign-off verdict | SIGNOFF PASS at every level | lane PASS (27 checks), update PASS (27), top PASS (29); release runs: lane PASS, update PASS; top not recorded | c01, s07, s08 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | c01 |
 | Coverage | 90% of lines and branches | passes at every level | sign-off `coverage` |
-| Scan chains | every flop on a chain, shift through every chain | 13 chains at the top, 2 per lane, 3 in the update; every chain shifts on the final netlists | `make scan-shift` |
+| Scan chains | every flop on a chain, shift through every chain | 13 chains at the top, 2 per lane, 3 in the update; every chain shifts on the final netlists | c01, `make scan-shift` |
 
 ## Layout of the repository
 
