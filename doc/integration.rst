@@ -14,7 +14,8 @@ and the sign-off command gives SIGNOFF PASS for ``lfib_lane``,
 ``lfib_update`` and ``lfib_top``, with an empty pending list; the
 partitions' release runs (s07 and s08) pass too. Flat timing across the
 levels passes in both modes on run c01.
-The top's release run is not recorded here.
+The top's release run (s09) passes too. These notes
+describe release 1.0, commit e62ebfb.
 
 The layouts are those of run c01, which rebuilt every level from a fresh
 clone with ``make signoff`` at the pinned thread counts. Its partitions are

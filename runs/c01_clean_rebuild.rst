@@ -178,3 +178,18 @@ at the top, 2 in the lane, 3 in the update partition), ``make four-state``
 passed at every level, and ``make slvt-share`` gave the top 37 SLVT cells
 of its 12,034 (0.3%). ``make signoff`` ended with 12 steps passed and none
 failed.
+
+Release runs
+------------
+
+``signoff run --release`` on the build of run c01: the partitions' runs
+(s07, s08) with the clone at commit 9cd2b4b, whose partition inputs and
+records are those of commit e62ebfb, and the top's (s09) at commit
+e62ebfb, after its figures were recorded::
+
+    SIGNOFF PASS lfib_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lfib_update: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lfib_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each compared the lock and its figures with ``runs/signoff.csv`` (within
+2%).

@@ -302,6 +302,16 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 0
      - SIGNOFF PASS, 29 checks, lock compared (record c01)
+   * - s09
+     - lfib_top
+     - release run (``--release``) on the database of run c01, at commit e62ebfb
+     - sign-off
+     - +137.4
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks, lock and record compared (record c01)
    * - s01
      - lfib_lane
      - whole sign-off run with --record

@@ -21,10 +21,14 @@ clone with `make signoff` at the pinned thread counts, and `signoff run`
 gives SIGNOFF PASS for `lfib_lane`, `lfib_update` and `lfib_top` (27, 27
 and 29 checks passed, none failed, record c01). Flat timing across the
 levels passes in both modes on the same build (record c01), and the
-pending list is empty. The partitions' release runs (`signoff run
---release`, runs s07 and s08) give SIGNOFF PASS.
-The top's release run is not recorded at this commit, so release 1.0 is
-not declared.
+pending list is empty. The release runs (`signoff run --release`)
+give SIGNOFF PASS at every level: `lfib_lane` and `lfib_update` with 29
+checks (runs s07 and s08), `lfib_top` with 30 (run s09).
+
+Release 1.0 is commit e62ebfb, the commit whose flow, constraints and
+recorded figures the release runs read; the figures in this README come
+from run c01 of that flow. Later commits change only records and
+documents.
 
 RTL freeze is declared at commit 77fedc0. Later RTL changes need a reason
 from a report, a review or a failing test.
@@ -57,7 +61,7 @@ typical-only SRAM views are estimates.
 | SLVT share | at most 35% per level | lane 8.1%, update 11.4%, top 0.3% of its own cells | c01 (s03, s04) |
 | Routing layers | partitions M1 to M6, top to M7 | as set in the flow and held by `scripts/check_targets.tcl` | r18, CI |
 | Static IR drop | 1.0% per partition, 2.0% in the top grid, 3% summed | lane 0.38%, update 0.38%; top grid 1.67% (VDD) and 1.52% (VSS); summed at the partitions' pins 2.06% at most (`make ir-sum`) (estimates, typical-only SRAM views) | c01 |
-| Sign-off verdict | SIGNOFF PASS at every level | lane PASS (27 checks), update PASS (27), top PASS (29); release runs: lane PASS, update PASS; top not recorded | c01, s07, s08 |
+| Sign-off verdict | SIGNOFF PASS at every level | lane PASS (27 checks), update PASS (27), top PASS (29); release runs: lane PASS (29), update PASS (29), top PASS (30) | c01, s07, s08, s09 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | c01 |
 | Coverage | 90% of lines and branches | passes at every level | sign-off `coverage` |
 | Scan chains | every flop on a chain, shift through every chain | 13 chains at the top, 2 per lane, 3 in the update; every chain shifts on the final netlists | c01, `make scan-shift` |
