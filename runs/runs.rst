@@ -282,36 +282,6 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 0 (2 router markers against the dropped blockages)
      - SIGNOFF PASS at every level (27, 27 and 29 checks); partitions byte for byte as s03 and s04 (record c01)
-   * - s07
-     - lfib_lane
-     - release run (``--release``) on the database of run c01, byte for byte that of run s03
-     - sign-off
-     - +20.1
-     - 0
-     - +3.0 (FF)
-     - 0
-     - 0
-     - SIGNOFF PASS, 29 checks, lock compared (record c01)
-   * - s08
-     - lfib_update
-     - release run (``--release``) on the database of run c01, byte for byte that of run s04
-     - sign-off
-     - +219.3
-     - 0
-     - +5.6 (FF)
-     - 0
-     - 0
-     - SIGNOFF PASS, 29 checks, lock compared (record c01)
-   * - s09
-     - lfib_top
-     - release run (``--release``) on the database of run c01, at commit e62ebfb
-     - sign-off
-     - +137.4
-     - 0
-     - +11.9 (FF)
-     - 0
-     - 0
-     - SIGNOFF PASS, 30 checks, lock and record compared (record c01)
    * - s01
      - lfib_lane
      - whole sign-off run with --record
@@ -372,6 +342,36 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 0
      - SIGNOFF PASS, 29 checks
+   * - s07
+     - lfib_lane
+     - release run (``--release``) on the database of run c01, byte for byte that of run s03
+     - sign-off
+     - +20.1
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, lock compared (record c01)
+   * - s08
+     - lfib_update
+     - release run (``--release``) on the database of run c01, byte for byte that of run s04
+     - sign-off
+     - +219.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, lock compared (record c01)
+   * - s09
+     - lfib_top
+     - release run (``--release``) on the database of run c01, at commit e62ebfb
+     - sign-off
+     - +137.4
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks, lock and record compared (record c01)
    * - m01
      - lfib_top
      - first mutant draw on the passing bench
