@@ -413,7 +413,7 @@ Flat slack is the worst over SS, TT and FF in ``func``, at the partition's
 leaf pins behind the port, with the instance named. Positive figures are
 met.
 
-.. list-table:: Top port budgets and flat slack (constraints as delivered, flat timing on run r18)
+.. list-table:: Top port budgets and flat slack (constraints as delivered, flat timing on run c01)
    :header-rows: 1
 
    * - Ports
@@ -426,20 +426,20 @@ met.
      - clk
      - 400 ps
      -
-     - +199.4 (``req_key``, ``u_lane2``)
-     - +9.7 (``req_fec``, ``u_lane1``)
+     - +198.7 (``req_key``, ``u_lane2``)
+     - +14.5 (``req_key``, ``u_lane0``)
    * - ``reqK_ready``
      - clk
      -
      - 500 ps
-     - +256.0 (``u_lane0``)
-     - +77.7 (``u_lane2``)
+     - +256.7 (``u_lane0``)
+     - +76.4 (``u_lane2``)
    * - ``resK_*``
      - clk
      -
      - 500 ps
-     - +237.0 (``res_valid``, ``u_lane0``)
-     - +48.6 (``res_swap_label``, ``u_lane2``)
+     - +237.7 (``res_valid``, ``u_lane0``)
+     - +47.3 (``res_swap_label``, ``u_lane2``)
    * - ``hdr_in``
      - clk
      - 450 ps
@@ -456,26 +456,26 @@ met.
      - hclk
      - 1000 ps
      -
-     - +483.0 (``ahb_addr``)
-     - +68.0 (``hresetn``)
+     - +485.6 (``ahb_addr``)
+     - +69.8 (``ahb_wdata``)
    * - AHB outputs
      - hclk
      -
      - 1000 ps
      - +706.4 (``ahb_rdata``)
-     - +65.0 (``ahb_rdata``)
+     - +64.8 (``ahb_rdata``)
    * - ``scan_in[7:0]``, ``scan_out[7:0]`` (lanes)
      - clk
      - 500 ps
      - 500 ps
-     - +187.4 in (``u_lane3``), +172.3 out (``u_lane0``)
-     - +13.6 in (``u_lane0``), +100.7 out (``u_lane2``)
+     - +186.7 in (``u_lane3``), +172.8 out (``u_lane0``)
+     - +18.0 in (``u_lane1``), +99.4 out (``u_lane2``)
    * - ``scan_in[10:8]``, ``scan_out[10:8]`` (update)
      - chain
      - 500 ps
      - 500 ps
-     - +176.5 in, +216.7 out
-     - +29.0 in, +97.8 out
+     - +175.8 in, +217.4 out
+     - +30.2 in, +97.8 out
    * - ``scan_in[12:11]``, ``scan_out[12:11]`` (top)
      - clk
      - 500 ps
@@ -486,22 +486,22 @@ met.
      - clk
      - 0 ps, at most 1000 ps to the synchronizer
      -
-     - +382.0
+     - +379.5
      - not checked
    * - all ports in ``shift``
      - any
      - 3000 ps
      - 3000 ps
-     - +381.7 (worst of the mode)
+     - +380.3 (worst of the mode)
      - +5.6 (worst of the mode)
 
 ``ahb_burst`` and ``ahb_prot`` are ignored by the design and have no timed
 path. Flat timing does not report the header ports and the top's scan
 ports one by one, but no path is worse than the worst of its mode, which
 in ``func`` is +20.1 ps of setup at SS inside every lane and +5.6 ps of
-hold at FF inside ``u_update``. The top's own sign-off gives +128.7 ps of
-setup at SS (``hdr_out[436]``) and +8.7 ps of hold at FF (the scan input
-of ``u_broadcast_stage3/bc_data_out[39]``). It counts the header budgets
+hold at FF inside ``u_update`` (run c01). The top's own sign-off gives
++137.4 ps of setup at SS (``hdr_out[436]``) and +11.9 ps of hold at FF (the
+scan input of ``u_header_stage_a/header_out[28]``). It counts the header budgets
 from the mean arrival at the top's own registers, and it times the
 partitions through their Liberty views, not flat.
 
