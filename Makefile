@@ -5,10 +5,11 @@ include mk/bench.mk
 include mk/model.mk
 include flow/flow.mk
 include flow/top/top.mk
+include flow/eco1/eco1.mk
 include mk/checks.mk
 include mk/formal.mk
 
-.PHONY: all test ci signoff
+.PHONY: all test ci signoff eco1
 
 all: flow flow-lfib_top
 
@@ -20,6 +21,10 @@ ci:
 # every level from a clean checkout to GDS, then sign-off and the own checks; hours, outside CI
 signoff:
 	bash scripts/signoff_all.sh
+
+# ECO 1 on the build of release 1.0, to sign-off and the own checks; outside CI
+eco1:
+	bash scripts/eco1_all.sh
 
 # views for chip integration, one folder a level; a missing view fails
 HANDOFF_LEVELS := lfib_lane lfib_update lfib_top

@@ -84,22 +84,27 @@ crossing, in the margin or channel that the crossing starts from
 (Kowloon-LFIB Specification, section Repeaters). Run r18 has 3,125 such
 drivers, 2,548 repeaters and 577 input port buffers. Every pin of the top
 stays below 256 ps of slew, 80% of the 320 ps limit, at every corner.
+The crossing loads were measured on the final extracted layout of run c01
+with the top's constraints, one corner a session, at the loads of every
+driver that the placement stage lists in ``reports/repeaters.txt``. The
+worst is ``hold7181/A``, behind the BUFx5 port buffer of ``hdr_in[474]``,
+at every corner.
 
-.. list-table:: Worst slew on the final extracted layout (run r18)
+.. list-table:: Worst slew on the final extracted layout (run c01)
    :header-rows: 1
 
    * - Corner
      - At a crossing load (ps)
      - At any pin, sign-off (ps)
    * - SS
-     - 174.4
-     - 212.2
+     - 175.7
+     - 202.3
    * - TT
-     - 153.6
-     - 211.3
+     - 154.9
+     - 197.9
    * - FF
-     - 143.3
-     - 221.6
+     - 144.7
+     - 206.8
 
 Pins
 ====
@@ -359,10 +364,36 @@ at SS, 12.3 to 15.4 ps at TT and 10.5 to 13.1 ps at FF, the least at
 ``u_update`` and the most at ``u_lane3`` in every corner. The effect of
 the difference on the balance above was not measured.
 
-Flat timing on run r18 counts the budgets from the register nearest the
-mean arrival over every level, which ``clk`` reaches at 543.9 ps and
-``hclk`` at 127.9 ps at SS. The flat figures at TT and FF, and the top's
-share of the ``hclk`` insertion delay, were not reported.
+Flat timing counts the budgets from the register nearest the mean clock
+arrival over every level, with the SRAMs' clock pins counted among the
+registers. The figures of run c01 below were measured on the flat
+netlists and SPEF of its ``make flat-timing``, in a session that reads the
+three corners as flat timing does. The top's share of the ``hclk``
+insertion delay was not reported.
+
+.. list-table:: Flat clock arrival (run c01)
+   :header-rows: 1
+
+   * - Figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``, mean over every level
+     - 511.5
+     - 382.7
+     - 308.8
+   * - ``clk``, at the register that the budgets count from
+     - 511.8
+     - 383.0
+     - 309.2
+   * - ``hclk``, mean over every level
+     - 119.0
+     - 84.0
+     - 64.6
+   * - ``hclk``, at the register that the budgets count from
+     - 119.1
+     - 84.1
+     - 64.6
 
 Resets
 ======
@@ -532,74 +563,74 @@ to 5 ps, and a group of ports shares the largest such step.
      - Minimum before and after (ps)
      - Record f01 (ps)
      - Record f02 (ps)
-     - Flat timing on run r18 (ps)
+     - Flat timing on run c01 (ps)
    * - ``lfib_lane``
      - ``req_fec``
      - 0, -15
      - +0.2
      - +11.6
-     - +9.7 (``u_lane1``)
+     - +18.0 (``u_lane0``)
    * - ``lfib_lane``
      - ``req_key``
      - 0, -15
      - -0.3
      - +14.7
-     - +12.0 (``u_lane0``)
+     - +14.5 (``u_lane0``)
    * - ``lfib_lane``
      - ``req_tag``
      - 0, -15
      - -4.8
      - +19.0
-     - +16.2 (``u_lane0``)
+     - +17.5 (``u_lane0``)
    * - ``lfib_lane``
      - ``req_valid``
      - 0, -15
      - +4.8
      - +21.8
-     - +19.1 (``u_lane0``)
+     - +20.4 (``u_lane0``)
    * - ``lfib_lane``
      - ``scan_in``
      - 0, -5
      - +5.6
      - +9.8
-     - +13.6 (``u_lane0``)
+     - +18.0 (``u_lane1``)
    * - ``lfib_lane``
      - ``bc_credit``
      - 0, -15
      - -0.5
      - +7.8
-     - +30.3 (``u_lane2``)
+     - +28.2 (``u_lane0``)
    * - ``lfib_update``
      - ``bc_addr``
      - 0, -35
      - +1.1
      - +4.6
-     - +27.0
+     - +25.2
    * - ``lfib_update``
      - ``bc_data``
      - 0, -35
      - -24.3
      - -6.8
-     - +19.1
+     - +22.0
    * - ``lfib_update``
      - ``bc_table``
      - 0, -35
      - +18.8
      - +7.5
-     - +49.1
+     - +25.9
    * - ``lfib_update``
      - ``bc_valid``
      - 0, -35
      - +8.9
      - +32.5
-     - +45.5
+     - +33.6
 
 The ``shift`` sets carry the same minimums. No constraint set holds an
 exception for one instance of a partition, and no commit after 1061510
 changes the partitions' constraint sets. From now on they change only for
 a reason that a report gives, and the change is recorded with that reason
-in the run records. Flat timing on run r18 meets hold on every revised
-port, the least being +9.7 ps on ``req_fec``. The ``bc_data`` miss of
+in the run records. Flat timing on run c01 meets hold on every revised
+port, the least being +14.5 ps on ``req_key``. The ``bc_data`` miss of
 record f02 was removed at the top, by the hold margin toward the
 partitions (see Known limits).
 
@@ -925,23 +956,23 @@ r18.
    * - LEF
      - ``build/flow/lfib_top/abstract/lfib_top.lef``
      -
-     - nothing
-     - unchecked
+     - ``make view-readback``, which places it in a stand-in chip and compares its pins with the layout's (run c01)
+     -
    * - Liberty
      - ``build/flow/lfib_top/abstract/lfib_top_ss.lib``
      - SS
-     - nothing
-     - unchecked, estimate
+     - ``make view-readback``, which times it against the layout (run c01)
+     - estimate
    * - Liberty
      - ``build/flow/lfib_top/abstract/lfib_top_tt.lib``
      - TT
-     - nothing
-     - unchecked, estimate
+     - ``make view-readback``, which times it against the layout (run c01)
+     - estimate
    * - Liberty
      - ``build/flow/lfib_top/abstract/lfib_top_ff.lib``
      - FF
-     - nothing
-     - unchecked, estimate
+     - ``make view-readback``, which times it against the layout (run c01)
+     - estimate
    * - netlist
      - ``build/flow/lfib_top/6_final.v``
      -
@@ -965,8 +996,8 @@ r18.
    * - clock latency
      - ``build/flow/lfib_top/abstract/lfib_top_ss.clock``, ``lfib_top_tt.clock``, ``lfib_top_ff.clock``
      - each
-     - nothing
-     - unchecked, ideal edge
+     - ``make view-readback``, as the reference of the ``clk`` budgets (run c01)
+     - ideal edge
 
 The SDC views are copied from the repository, not from the build. ``make
 clock-slew`` would read the SPEF and the partitions' Liberty views as well,
@@ -1002,6 +1033,167 @@ given.
      - 381.70
      - 306.45
      - c01
+
+Read-back of the top's views
+----------------------------
+
+``make view-readback`` reads the top's LEF, Liberty and clock latency
+views back as chip integration will, and sets them against the top's
+final layout. ``VIEW_BUILD`` names the top's build folder, by default
+``build/flow/lfib_top``, and ``build/eco1/flow/lfib_top`` for the views of
+release 1.1. The command fails when a view is missing, when a pin of the
+LEF view is missing, extra or moved against the layout, when a port with
+a timed path on the layout has none through the view, or when the report
+of a session cannot be parsed. It was run on the build of run c01, whose
+views and final database the folder holds unchanged, with the sessions
+written to a scratch folder (``VIEW_WORK``).
+
+The LEF view is loaded into OpenROAD as a macro in a stand-in chip of
+833.544 x 362.340 um, and one instance is placed in R0 at 208.386,
+90.585 um. The shapes of each pin, counted back from the instance's
+origin, are compared by layer and rectangle with the block terms of
+``6_final.odb``. All 2,954 pins (2,952 signal ports, ``VDD`` and ``VSS``)
+and their 3,091 shapes match. No pin is missing, extra or moved, and none
+changed direction.
+
+Each Liberty view is timed in OpenSTA, one corner a session, as a cell in
+a wrapper netlist whose ports take the top's ``func`` constraints with
+their drivers, loads and budgets. The clocks are propagated. The sign-off
+helper would count the ``clk`` budgets from the model's ``clk`` pin, so the
+wrapper counts them from a virtual clock with the same uncertainty that
+arrives the ``.clock`` figure after that pin, at 519.0 ps at SS (11.4 ps
+at the pin plus 507.5 ps) and 311.8 ps at FF. The ``hclk`` budgets count
+from the edge at the port, as in sign-off, since ``hclk`` reaches no
+register of the top's own. The same ports are timed on the final layout with its
+SPEF and the partitions' views, as sign-off times them, one corner a
+session. That session gives the worst setup and hold slack of run c01's
+sign-off at every corner (setup +137.4 ps at SS, hold +11.9 ps at FF). At
+SS and FF its slack at every output port, and at every input port that
+the sign-off report lists, equals that of sign-off.
+
+.. list-table:: Worst slack by port group in ``func``, view / layout (run c01, ``make view-readback``)
+   :header-rows: 1
+
+   * - Ports
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - ``reqK_valid``, ``reqK_fec``, ``reqK_key``, ``reqK_tag``
+     - +262.1 / +205.7
+     - +141.2 / +91.0
+     - +429.6 / +396.6
+     - +53.2 / +22.4
+   * - ``reqK_ready``
+     - +211.0 / +256.8
+     - +156.0 / +176.3
+     - +331.7 / +357.5
+     - +77.4 / +91.3
+   * - ``resK_*``
+     - +196.2 / +240.6
+     - +98.9 / +118.2
+     - +329.7 / +355.7
+     - +46.8 / +60.6
+   * - ``hdr_in``
+     - +262.9 / +185.1
+     - +97.9 / +34.2
+     - +383.0 / +338.7
+     - +51.6 / +12.1
+   * - ``hdr_out``
+     - +90.6 / +137.4
+     - +162.4 / +163.8
+     - +289.0 / +315.6
+     - +71.2 / +77.0
+   * - AHB inputs and ``hresetn``
+     - +638.3 / +626.3
+     - +57.6 / +53.1
+     - +820.2 / +814.4
+     - +17.6 / +15.7
+   * - AHB outputs
+     - +565.7 / +568.8
+     - +274.3 / +270.2
+     - +770.8 / +773.0
+     - +140.1 / +137.4
+   * - ``scan_in[7:0]``
+     - +250.7 / +192.6
+     - +111.8 / +59.8
+     - +364.0 / +329.5
+     - +54.9 / +23.7
+   * - ``scan_out[7:0]``
+     - +130.8 / +175.1
+     - +203.3 / +223.5
+     - +278.9 / +304.6
+     - +101.8 / +115.7
+   * - ``scan_in[10:8]``
+     - +236.7 / +172.0
+     - +89.3 / +77.1
+     - +361.7 / +324.1
+     - +27.8 / +22.1
+   * - ``scan_out[10:8]``
+     - +177.2 / +223.1
+     - +191.1 / +209.9
+     - +318.8 / +344.6
+     - +92.0 / +105.2
+   * - ``scan_in[12:11]``
+     - +268.8 / +196.5
+     - +119.4 / +50.6
+     - +371.0 / +328.4
+     - +60.0 / +19.6
+   * - ``scan_out[12:11]``
+     - +271.5 / +313.1
+     - +105.0 / +115.3
+     - +371.3 / +395.4
+     - +37.2 / +45.5
+   * - ``rst_n``
+     - +890.2 / +363.8
+     - not checked
+     - +961.3 / +629.2
+     - not checked
+
+Every port group is met through the view. The least slack through the view
+is +90.6 ps of setup at SS (``hdr_out``) and +17.6 ps of hold at FF (AHB
+inputs). The TT view was read back in the same way and lies between the
+two, with +218.5 ps of setup and +31.4 ps of hold at worst. The
+differences are regular within each group and have these causes.
+
+* Reference of the budgets. Sign-off counts a ``clk`` budget from the
+  reference register's clock arrival as the check derates it, late in a
+  setup check (560.0 ps at SS, 335.1 ps at FF) and early in a hold check
+  (489.0 and 292.1 ps). The ``.clock`` view gives one figure, the mean
+  between early and late. Through the view the inputs on ``clk`` therefore
+  gain 41.0 ps of setup and 30.0 ps of hold at SS (23.3 and 19.7 ps at FF),
+  and the outputs lose as much.
+* Folded paths. ``write_timing_model`` folds the clock and data paths
+  behind an input into setup and hold checks at the input pin, taken at
+  nominal delay, and the derate of the constraints scales delay arcs only,
+  never checks. The inputs thus lose the 5% on-chip variation of the paths
+  behind them, and their slack through the view does not change when the
+  derate is unset. Together with the next cause this gives the inputs on
+  ``clk`` another 16 to 37 ps of slack at SS and 10 to 21 ps at FF, the
+  most where the paths end on the top's own registers (``hdr_in``,
+  ``scan_in[12:11]``), whose clock paths are the longest. The arcs from
+  ``clk`` to the outputs are delays, which the wrapper derates as sign-off
+  does, so the outputs' setup differs from the layout's by the reference
+  and at most 6 ps more. The outputs' hold lies 6 to 29 ps nearer the
+  layout than the reference alone would put it, a remainder that was not
+  traced. In a trial outside ``make view-readback`` with the derate unset
+  in both sessions, every group's difference but that of ``rst_n`` fell to
+  26 ps or less at SS and 11 ps or less at FF.
+* Drivers. The views are written without drivers and with an ideal edge
+  at ``clk``, so a check at an input holds the delay of the port buffer
+  for a sharp edge, where on the layout the ``BUFx2_ASAP7_75t_R`` driver
+  slows that buffer. In a trial without the drivers on the layout, the
+  inputs' setup difference shrank by about 9 ps at SS and 4 ps at FF.
+* ``rst_n``. Its bound of 1,000 ps ignores clock latency, but the model's
+  check at ``rst_n`` holds the synchronizer's clock latency, which the
+  bound cannot remove. The view shows 526.4 ps more slack at SS and
+  332.1 ps at FF, and ``rst_n`` must be judged on the layout.
+
+The AHB groups, whose budgets count from the ``hclk`` edge in both, agree
+within 16 ps. Through the view the inputs show more slack than sign-off
+gives them, up to 78 ps of setup and 71 ps of hold at SS, so chip
+integration must meet the budgets of the constraints and not rely on the
+view's slack at the inputs.
 
 Known limits
 ============

@@ -12,3 +12,12 @@ four-state:
 
 slvt-share:
 	python3 $(CHECKS_ROOT)/scripts/slvt_share.py $(CHECKS_LEVELS)
+
+# the top's hand-off views read back as chip integration reads them, against the top's own layout
+# VIEW_BUILD is a build folder of the top (build/eco1/flow/lfib_top for release 1.1), VIEW_PARTITIONS the folder of
+# the partitions' builds beside it, if elsewhere, and VIEW_WORK takes the sessions.
+VIEW_BUILD ?= build/flow/lfib_top
+.PHONY: view-readback
+view-readback:
+	@env $(call flow_environment,lfib_top) python3 $(CHECKS_ROOT)/scripts/view_readback.py $(VIEW_BUILD) \
+	  $(if $(VIEW_PARTITIONS),--partitions $(VIEW_PARTITIONS)) $(if $(VIEW_WORK),--work $(VIEW_WORK))

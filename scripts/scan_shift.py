@@ -9,7 +9,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-FLOW_BUILD = ROOT / "build" / "flow"
+FLOW_BUILD = Path(os.environ.get("FLOW_BUILD", ROOT / "build" / "flow"))
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 KIT_MODELS = FLOW_HOME / "platforms" / "asap7" / "verilog" / "stdcell"
 KIT_FILES = [

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -8,7 +9,7 @@ from pathlib import Path
 from scan_shift import CheckError, read_netlist
 
 ROOT = Path(__file__).resolve().parent.parent
-FLOW_BUILD = ROOT / "build" / "flow"
+FLOW_BUILD = Path(os.environ.get("FLOW_BUILD", ROOT / "build" / "flow"))
 LEVELS = ["lfib_lane", "lfib_update", "lfib_top"]
 LIMIT_PCT = 35.0
 FLAVORS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}

@@ -63,7 +63,7 @@ typical-only SRAM views are estimates.
 | Static IR drop | 1.0% per partition, 2.0% in the top grid, 3% summed | lane 0.38%, update 0.38%; top grid 1.67% (VDD) and 1.52% (VSS); summed at the partitions' pins 2.06% at most (`make ir-sum`) (estimates, typical-only SRAM views) | c01 |
 | Sign-off verdict | SIGNOFF PASS at every level | lane PASS (27 checks), update PASS (27), top PASS (29); release runs: lane PASS (29), update PASS (29), top PASS (30) | c01, s07, s08, s09 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | c01 |
-| Coverage | 90% of lines and branches | passes at every level | sign-off `coverage` |
+| Coverage | 90% of lines and branches | lane 100% of 239 lines and 100% of 66 branches, update 100% of 422 lines and 232 branches, top 100% of 655 lines and 288 branches (13, 13 and 20 points in constant functions or in code that constants switch off are not counted) | c01, s07, s08, s09 (sign-off `coverage`) |
 | Scan chains | every flop on a chain, shift through every chain | 13 chains at the top, 2 per lane, 3 in the update; every chain shifts on the final netlists | c01, `make scan-shift` |
 
 ## Layout of the repository
