@@ -26,19 +26,23 @@ signoff:
 eco1:
 	bash scripts/eco1_all.sh
 
-# views for chip integration, one folder a level; a missing view fails
+# views for chip integration, one folder a level, release 1.0 in build/handoff and 1.1 in build/handoff/1.1
+# Release 1.1 is ECO 1 on the build of 1.0; its update partition is that of 1.0. A missing view fails.
 HANDOFF_LEVELS := lfib_lane lfib_update lfib_top
 
+# $(1) build folder of the level, $(2) level, $(3) handoff folder
+handoff_level = mkdir -p $(3) && \
+  if [ $(2) = lfib_top ]; then spefs="6_final_SS.spef 6_final_TT.spef 6_final_FF.spef"; else spefs=6_final.spef; fi && \
+  for view in 6_final.gds 6_final.v $$spefs abstract/$(2).lef abstract/$(2)_ss.lib abstract/$(2)_tt.lib abstract/$(2)_ff.lib \
+    abstract/$(2)_ss.clock abstract/$(2)_tt.clock abstract/$(2)_ff.clock; do \
+    cp $(1)/$$view $(3)/$$(basename $$view | sed "s/^6_final/$(2)/") || exit 1; \
+  done && \
+  cp constraints/$(2).sdc constraints/$(2)_shift.sdc $(3)/
+
 .PHONY: handoff
-handoff: flow flow-lfib_top
-	@for level in $(HANDOFF_LEVELS); do \
-	  mkdir -p build/handoff/$$level && \
-	  if [ $$level = lfib_top ]; then spefs="6_final_SS.spef 6_final_TT.spef 6_final_FF.spef"; else spefs=6_final.spef; fi && \
-	  for view in 6_final.gds 6_final.v $$spefs abstract/$$level.lef abstract/$${level}_ss.lib abstract/$${level}_tt.lib abstract/$${level}_ff.lib abstract/$${level}_ss.clock abstract/$${level}_tt.clock abstract/$${level}_ff.clock; do \
-	    cp build/flow/$$level/$$view build/handoff/$$level/$$(basename $$view | sed "s/^6_final/$$level/") || exit 1; \
-	  done && \
-	  cp constraints/$$level.sdc constraints/$${level}_shift.sdc build/handoff/$$level/ || exit 1; \
-	done
+handoff: flow flow-lfib_top eco1-flow
+	@$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,build/flow/$(level),$(level),build/handoff/$(level)) && ) true
+	@$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,build/eco1/flow/$(level),$(level),build/handoff/1.1/$(level)) && ) true
 
 # a build beside this one (BEFORE, a project root) against this one: layout files and sign-off figures, level by level
 .PHONY: compare-builds

@@ -14,9 +14,19 @@ start = "build/flow/lfib_lane/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "a functional ECO on the routed lane of release 1.0: new gates go into free sites, and no released cell, pin or clock tree cell moves"
 
+# the ECO's own figures: the seven gates of the compare and the select, no cell of the start moved, and no net
+# rerouted but the seven new ones, push_r7's output and the twenty tunnel_label_r7 outputs that the compare reads
+[[goal]]
+figure = "cells_added"
+max = 7
+
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 28
 
 [[mode]]
 name = "func"

@@ -29,28 +29,37 @@ endef
 eco1-sources:
 	@bash $(FLOW_ROOT)/scripts/eco1_sources.sh
 
-eco1_rtl = $(addprefix $(ECO1_SOURCES)/rtl/,$(notdir $(call synth_files,$(1))))
-
 # synthesis of the patched RTL, for equivalence only
+# A full synthesis maps the whole lane anew, and the equivalence check then cannot decide the hash and SEC-DED cones
+# against the released mapping within its limits (72 registers undecided). The netlist for equivalence is therefore
+# the released synthesis with the input cones of the registers whose RTL changed taken from the full synthesis.
 eco1_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO1_FLOW)/$(1).mk \
   WORK_HOME=$(ECO1_BUILD)/$(1)/orfs NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
 $(eval $(call eco1_stage,lfib_lane,1_synth,,$(ECO1_FLOW)/lfib_lane.mk $(FLOW_ROOT)/flow/lfib_lane/config.mk \
-  $(ECO1_SOURCES)/rtl/*.sv $(FLOW_ROOT)/constraints/lfib_lane.sdc,$(SYNTH_DONT_USE),1_synth.v,\
+  $(ECO1_SOURCES)/rtl/*.sv $(FLOW_ROOT)/constraints/lfib_lane.sdc $(FLOW_BUILD)/lfib_lane/1_synth.v \
+  $(FLOW_ROOT)/scripts/eco_synth_splice.py $(ECO1_FLOW)/changed_registers.txt,$(SYNTH_DONT_USE),1_synth.v,\
   $(call eco1_orfs,lfib_lane) clean_synth > logs/1_synth.log 2>&1 && \
   $(call eco1_orfs,lfib_lane) synth >> logs/1_synth.log 2>&1 || { tail -40 logs/1_synth.log; exit 1; }; \
-  cp orfs/results/asap7/lfib_lane/base/1_2_yosys.v 1_synth.v && \
-  cp orfs/reports/asap7/lfib_lane/base/synth_stat.txt reports/synth_stat.txt))
+  cp orfs/results/asap7/lfib_lane/base/1_2_yosys.v 1_synth_full.v && \
+  cp orfs/reports/asap7/lfib_lane/base/synth_stat.txt reports/synth_stat.txt && \
+  python3 $(FLOW_ROOT)/scripts/eco_synth_splice.py $(FLOW_BUILD)/lfib_lane/1_synth.v 1_synth_full.v 1_synth.v \
+    --registers $(ECO1_FLOW)/changed_registers.txt > logs/splice.log 2>&1 || { cat logs/splice.log; exit 1; }))
 
 eco1-lfib_lane-1_synth: eco1-sources
 
 # the lane's ECO on its released routed database
 eco1_lane_start = $(FLOW_BUILD)/lfib_lane
-$(eval $(call eco1_stage,lfib_lane,5_4_fill,,$(ECO1_FLOW)/lane_eco.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/load.tcl \
+$(eval $(call eco1_stage,lfib_lane,5_4_fill,,$(ECO1_FLOW)/lane_eco.tcl $(ECO1_FLOW)/lane_route.py \
+  $(ECO1_FLOW)/lane_fill.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/load.tcl \
   $(FLOW_ROOT)/constraints/lfib_lane.sdc $(eco1_lane_start)/6_final.odb $(eco1_lane_start)/6_final.spef,\
   $(ROUTE_SETTINGS) $(FILL_SETTINGS),5_4_fill.odb,\
   env $(call flow_environment,lfib_lane) START_BUILD=$(eco1_lane_start) openroad -exit -no_init -threads $(FLOW_THREADS) \
-    $(ECO1_FLOW)/lane_eco.tcl > logs/lane_eco.log 2>&1 || { tail -40 logs/lane_eco.log; exit 1; }))
+    $(ECO1_FLOW)/lane_eco.tcl > logs/lane_eco.log 2>&1 || { tail -40 logs/lane_eco.log; exit 1; }; \
+  env $(call flow_environment,lfib_lane) openroad -exit -no_init -threads $(FLOW_THREADS) -python \
+    $(ECO1_FLOW)/lane_route.py > logs/lane_route.log 2>&1 || { tail -40 logs/lane_route.log; exit 1; }; \
+  env $(call flow_environment,lfib_lane) openroad -exit -no_init -threads $(FLOW_THREADS) \
+    $(ECO1_FLOW)/lane_fill.tcl > logs/lane_fill.log 2>&1 || { tail -40 logs/lane_fill.log; exit 1; }))
 
 $(eval $(call eco1_stage,lfib_lane,6_final,5_4_fill,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/load.tcl \
   $(FLOW_ROOT)/constraints/lfib_lane.sdc,,6_final.odb,\
@@ -115,9 +124,15 @@ $(eval $(call eco1_stage,lfib_top,1_synth,,$(ECO1_FLOW)/lfib_top.mk $(FLOW_ROOT)
     orfs/results/asap7/lfib_top/base/1_2_yosys.v > 1_synth.v && \
   cp orfs/reports/asap7/lfib_top/base/synth_stat.txt reports/synth_stat.txt))
 
-# The released fill database is the start, and the top's final stage runs on it again with the ECO lane's views.
-$(eval $(call eco1_stage,lfib_top,5_5_fill,,$(FLOW_BUILD)/lfib_top/5_5_fill.odb,,5_5_fill.odb,\
-  cp $(FLOW_BUILD)/lfib_top/5_5_fill.odb 5_5_fill.odb && ln -sfn ../../flow/lfib_update ../lfib_update))
+# The released fill database is the start, with the ECO lane's abstract in place of the released one, and the top's
+# final stage runs on it again with the ECO lane's views.
+eco1-lfib_top-5_5_fill: eco1-lfib_lane-abstract_final
+
+$(eval $(call eco1_stage,lfib_top,5_5_fill,,$(ECO1_FLOW)/top_views.tcl $(FLOW_BUILD)/lfib_top/5_5_fill.odb \
+  $(ECO1_BUILD)/lfib_lane/abstract/lfib_lane.lef,,5_5_fill.odb,\
+  ln -sfn ../../flow/lfib_update ../lfib_update && \
+  env START_BUILD=$(FLOW_BUILD)/lfib_top LANE_LEF=$(ECO1_BUILD)/lfib_lane/abstract/lfib_lane.lef \
+    openroad -exit -no_init -threads 1 $(ECO1_FLOW)/top_views.tcl > logs/top_views.log 2>&1 || { tail -20 logs/top_views.log; exit 1; }))
 
 eco1-lfib_top-6_final: eco1-lfib_lane-abstract_final eco1-lfib_lane-6_gds
 

@@ -193,7 +193,7 @@ proc add_cell {master name pins} {
   return $cell
 }
 proc add_net {name} {
-  set net [odb::dbNet_create $::block eco1_$name]
+  set net [odb::dbNet_create $::block eco1_net_$name]
   $net setSigType SIGNAL
   lappend ::new_nets $net
   return $net
@@ -337,27 +337,18 @@ if {[llength $unguided]} {
   error "ECO: nets to route again have no route guides: $unguided"
 }
 
-detailed_route -output_drc reports/eco_route_drc.rpt -verbose 1
-check_antennas -report_file reports/eco_antennas.txt
-
-# Every net that had wires at the start, and every new net, must have them now.
-set open_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getITermCount] + [$net getBTermCount] < 2} {
-    continue
-  }
-  if {[$net getWire] eq "NULL" && ([dict exists $wired [$net getName]] || [dict exists $touched [$net getName]])} {
-    lappend open_nets [$net getName]
-  }
-}
-if {[llength $open_nets]} {
-  error "ECO: nets without wires after the route: [lrange $open_nets 0 9]"
-}
-
-# The rows are filled again as in the released fill stage. Filler names follow their sites, so every site that the
-# change left alone gets the same filler as before.
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db 5_4_fill.odb
+# The detailed route runs in a session of its own, in which every other net's wires are held as obstructions, so
+# that the router can neither move nor rip up a wire of the start (lane_route.py). It reads this database as DEF,
+# with the guides of the nets to route, the nets that had wires at the start and the core area.
+write_guides 5_3_eco.guide
+write_def 5_3_eco_unrouted.def
+set core [$block getCoreArea]
+set channel [open 5_3_eco_core.txt w]
+puts $channel [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+close $channel
+set channel [open 5_3_eco_nets.txt w]
+puts $channel [join [dict keys $touched] "\n"]
+close $channel
+set channel [open 5_3_eco_wired.txt w]
+puts $channel [join [dict keys $wired] "\n"]
+close $channel
