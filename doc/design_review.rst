@@ -194,22 +194,22 @@ are named as in ``make bench`` (``test=NAME``).
      - A member with the push flag and tunnel label 3 (data bits 22 and 21 set) has a single error in its lane copy at codeword bit 21 or 22, so it reads tunnel label 2 or 1 before correction. Stored labels 7, 1 and 2 with an error at bit 23, 22 or 21 read 3 before correction. The member decode corrects the word before R7, and tunnel_label_r7 and push_r7 load the corrected fields, so the compare between R7 and R8 sees 3 in the first case (push_r8 0, label_r8 the swap label) and 7, 1 or 2 in the others, which are pushed and checked as in release 1.0. res_corrected is 1 in all five. A compare on member_word_r6, ahead of the decoder, would get all five wrong.
      - none
      - None needed. The layout ECO takes the compare's inputs from the tunnel_label_r7 registers, after correction.
-     - ``test=vectors`` with the ECO 1 vectors (label 3 with an error at bit 21 over a range without 3, exception 0 and no push, and at bit 22 over a range of 0 to 7, exception 4). Stored 7, 1 and 2 read as 3: ECO 1 bench, directed case (planned). The ``rtl`` and ``equiv`` checks of lfib_lane-eco1 for the ECO's inputs.
+     - ``test=vectors`` with the ECO 1 vectors (label 3 with an error at bit 21 over a range without 3, exception 0 and no push, and at bit 22 over a range of 0 to 7, exception 4). Stored labels read as 3 before correction: ``test=corners`` of the ECO 1 testbench (lane-copy errors at codeword bits 21, 22 and 23). The ``rtl`` and ``equiv`` checks of lfib_lane-eco1 for the ECO's inputs.
    * - E2
      - A single error at codeword bit 49, the push flag. Push 1 with tunnel label 3 reads push 0 before correction and 1 after, and the compare still clears it (res_push 0, swap label checked). Push 0 with tunnel label 3 reads 1 and is corrected to 0, with the same result. Push 1 with tunnel label 0x00105 is corrected to 1 and pushes 0x00105. Each result has the exception code of the clean word and res_corrected 1.
      - none
      - None needed.
-     - ECO 1 bench, directed case: bit 49 in error over tunnel label 3 with the push flag set and clear (planned). The release vectors plant bit 49 only under random tunnel labels.
+     - ``test=corners`` of the ECO 1 testbench (a lane-copy error at codeword bit 49 over tunnel label 3). The release vectors plant bit 49 only under random tunnel labels.
    * - E3
      - Member m is written three times while every lane reads its bank, with the swap label S each time: W1 with push and tunnel label 3, W2 with tunnel label 0x00105, W3 with tunnel label 3 again. A lookup reads the member at E5 and takes the youngest buffer entry sampled by E5 - 1 (member_forward_r5) or the bank word. Either way one write's whole codeword reaches member_word_r6 and the same decode, so the flag and the label that the compare sees come from one write. Lookups that read W2 push 0x00105 and check it. Lookups that read W1 or W3 return res_push 0 and res_push_label 3 and check S. A single error planted in the lane copy is corrected alike from the buffer and from the bank. The read points R1, R5 and R8 and the fences do not change.
      - none
      - None needed.
-     - ECO 1 bench, directed case: the member rewritten from tunnel label 3 to 0x00105 and back under full load on its bank, with S and 0x00105 inside the next hop's range and 3 outside it (planned). ``test=forwarding`` for the forwarding path itself.
+     - ``test=forwarding`` of the ECO 1 testbench: member 44 is rewritten from tunnel label 3 to 0x40040 and back while every lane looks it up each cycle, first with the swap label inside the next hop's range, then outside it.
    * - E4
      - A lookup with exception 1 or 5 from the descriptor reads no member bank, and member_word_r6 is zero or a buffer entry whose index matched by chance, so tunnel_label_r7 can be 3 with push_r7 at 1. A member with valid 0 (code 2) or a double error (code 6) can also hold push and tunnel label 3. label_r8 now takes the swap label and push_r8 is 0, but exception_r7 keeps the code, the range read is skipped, and R11 sets res_swap_label, res_push_label, res_push and res_next_hop to 0. The select feeds only label_r8 and push_r8, so the codes, their order and res_corrected are those of release 1.0.
      - none
      - None needed.
-     - ECO 1 bench, directed case: descriptor invalid, member invalid and a member double error, each over a member with push and tunnel label 3 (planned). ``test=vectors`` for the order of the codes.
+     - ``test=corners`` of the ECO 1 testbench (descriptor invalid, member invalid and a double error over a member with push and tunnel label 3), ``test=vectors`` for the order of the codes.
    * - E5
      - A member with push and tunnel label 3 is now checked on its swap label. With swap label 0x00105 and a next hop range of base 0x00100 and size 2^4, release 1.0 returns exception 4 (3 lies below the base) and ECO 1 returns exception 0 with res_swap_label 0x00105, res_push_label 3 and res_push 0. With swap label 0x00020 over a range of 0 to 7 the outcomes are the other way round, and exception 4 zeroes every field. Only a result with exception 0 shows res_push, so push_r8 is seen only in a case of the first kind. The release vectors send 25 requests to five members with push, tunnel label 3 and random swap labels, all with exception 0, and under ECO 1 all 25 become exception 4, so ``test=vectors`` fails on the ECO RTL with the release vectors.
      - low
@@ -228,8 +228,8 @@ are named as in ``make bench`` (``test=NAME``).
    * - E8
      - Kowloon-LFIB Specification, section Range check, checks the tunnel label whenever flags[0] is set, and Kowloon-LFIB Interface gives res_push as member flags[0] in sections Lane ports and Lookup ports. Under ECO 1 a member with flags[0] at 1 and tunnel label 3 returns res_push 0 and res_push_label 3. The note that res_push_label carries the tunnel label whether or not the push flag is set stays true. An AHB read of the member still returns flags[0] 1 and tunnel label 3 as written, so read-back and lookup differ for such a member.
      - low
-     - Both documents in the ECO 1 sources must say that res_push is flags[0] with a tunnel label other than 3, that the checked label is the tunnel label only then, and that read-back returns the entry as written. No ECO 1 patch changes a document yet.
-     - None yet.
+     - The ECO 1 document patch says so in both documents: res_push is flags[0] with a tunnel label other than 3, the checked label is the tunnel label only then, and read-back returns the entry as written.
+     - The ECO 1 document patch. No check reads the documents' text.
    * - E9
      - In the routed lane of release 1.0 the flops are SDFH cells with QN only. ``push_r7$_DFF_P_`` drives net _02696_ with the inverted flag, which feeds the label_r8 select of bits 2 to 6, the buffer place1910 for the other 15 bits and for the inverter whose output (the net named push_r7) is the only load of push_r8, and the scan input of ``u_range_check.label_held[4]``. Replacing the loads of the net named push_r7 would change push_r8 alone and leave label_r8 on the old flag. Moving every load of _02696_ would put that scan input behind the new gate, and the chain would shift the OR of the flag and a compare of whatever the tunnel registers hold.
      - medium
@@ -244,7 +244,7 @@ are named as in ``make bench`` (``test=NAME``).
      - All four lanes take the same ECO'd lane (LEF, GDS and timing views). The change lies between R7 and R8, away from every port, so the lane's port arcs are those of release 1.0. The frozen table of lfib_lane-eco1 keeps the ports, pins, outline, placement and clock tree, and no register is added, so the registers' mean clock latency, to which the top sets the delay buffers ahead of each lane's clock pin, stays where it was, and one lane budget still holds in all four placements. The ECO routes on the lane's own signal layers.
      - none
      - None needed.
-     - ``frozen`` and ``goals`` (no cell moved) checks of lfib_lane-eco1, sign-off of lfib_top-eco1, flat timing in ``func`` and ``shift`` with all four placements. lfib_top-eco1 has no sign-off configuration yet.
+     - ``frozen`` and ``goals`` (no cell moved) checks of lfib_lane-eco1, sign-off of lfib_top-eco1, flat timing in ``func`` and ``shift`` with all four placements.
    * - E12
      - The update partition encodes, stores and broadcasts such a member as written, scrub rebroadcasts the same word, and each lane buffers and retires it as before. The read points, fences, credits and refusal limiter are untouched and no register is added, so the latency stays 12 cycles and the throughput is unchanged. Only the lookup result of such a member differs, alike in all four lanes.
      - none

@@ -1195,6 +1195,18 @@ gives them, up to 78 ps of setup and 71 ps of hold at SS, so chip
 integration must meet the budgets of the constraints and not rely on the
 view's slack at the inputs.
 
+The views of release 1.1 (run e03, ``make view-readback
+VIEW_BUILD=build/eco1/flow/lfib_top VIEW_PARTITIONS=build/eco1/flow``) read
+back in the same way. The LEF's 2,954 pins match the layout, and every
+figure of the table above is the same but one: through the SS view,
+``scan_out[7:0]`` has +130.7 ps of setup against +130.8 ps. The top's own
+layout is that of release 1.0. The ECO lane's timing views differ from the
+released ones by at most 0.07 ps in any arc (0.05 ps at TT, 0.04 ps at
+FF), since the
+lane's 28 new and rerouted nets change the extracted capacitance of the
+wires beside them (Kowloon-LFIB ECO 1, section Layout ECO), and this
+rounding step is the only one that shows in the table.
+
 Known limits
 ============
 

@@ -392,3 +392,53 @@ Figures that rest on the typical-only SRAM views are estimates.
      -
      -
      - survivors 25, 26, 101
+   * - e01
+     - lfib_lane
+     - ECO 1 on the routed lane of release 1.0, with a full incremental detailed route (record e01)
+     - ECO, sign-off layout checks
+     - +19.6
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 7 cells added; 183 nets rerouted, 155 of them untouched by the change; equivalence undecided on a full resynthesis
+   * - e02
+     - lfib_lane
+     - the other nets held as special wiring during the route (record e02)
+     - ECO, sign-off layout checks
+     - +20.1
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 6 corner-spacing markers
+     - 28 nets rerouted; core area narrowed by the DEF read-back
+   * - e03
+     - lfib_lane, lfib_top
+     - the other nets held as obstructions, core area set again; ``make eco1`` on the build of run c01 (record e03)
+     - sign-off, flat timing, own checks
+     - +20.1 (top +137.4)
+     - 0
+     - +3.0 (top +11.9) (FF)
+     - 0
+     - 0
+     - 7 cells added, none moved, 28 nets rerouted; the top unchanged
+   * - s10
+     - lfib_lane-eco1
+     - sign-off with ``--record`` on the layout of run e03, with the netlist for equivalence declaring its wires first
+     - sign-off
+     - +20.1
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks (record e03)
+   * - s11
+     - lfib_top-eco1
+     - sign-off with ``--record`` on the top of run e03
+     - sign-off
+     - +137.4
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks (record e03)

@@ -148,6 +148,28 @@ foreach level $levels {
   set wanted [dict values [dict get $targets $level chains]]
   verdict flow scan_chains_$level [expr {$value eq $wanted}] "SCAN_CHAINS_$level is '$value', the specification's '$wanted'"
 }
+# highest routing level that a routed net's wire reaches, its vias' upper layers included
+set wire_decoder [odb::dbWireDecoder]
+proc wire_top_level {wire} {
+  set decoder $::wire_decoder
+  $decoder begin $wire
+  set top 0
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } else {
+      continue
+    }
+    set top [expr {max($top, [$layer getRoutingLevel])}]
+  }
+  return $top
+}
+
 foreach level $levels {
   set signal [limit_layer $level top_layer]
   set supply [limit_layer $level top_supply_layer]
@@ -456,11 +478,8 @@ foreach level $levels {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
-    foreach shape [[$net getWire] getGeometry] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$signal_limit getRoutingLevel]} {
-        lappend above [$net getName]
-        break
-      }
+    if {[wire_top_level [$net getWire]] > [$signal_limit getRoutingLevel]} {
+      lappend above [$net getName]
     }
   }
   verdict $level signal_layers [expr {[llength $above] == 0}] \

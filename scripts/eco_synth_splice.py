@@ -157,8 +157,11 @@ def main():
         if count != 1:
             print(f"FAIL splice: cannot move the D pin of {name}")
             return 1
+    # the new wires are declared ahead of every cell, since the moved D pins use them
     wires = "".join(f"  wire {net};\n" for net in sorted(set(renamed.values())) if net.startswith("eco1_synth_n"))
-    text = body + wires + "".join(blocks) + released.text[released.body_end:]
+    header = released.text[:released.body_start] + "\n"
+    text = header + wires + body[len(released.text[:released.body_start]):] + "".join(blocks) + \
+        released.text[released.body_end:]
     Path(arguments.output).write_text(text)
     print(f"splice: {len(targets)} registers, {len(removed)} released cells removed, {len(fresh_cone)} cells of the "
           f"new synthesis added")

@@ -52,7 +52,7 @@ typical-only SRAM views are estimates.
 | Flat timing across the levels, func and shift | met | setup +20.1 ps at SS, hold +5.6 ps at FF (func); +380.3 / +5.6 ps (shift) | c01 |
 | Port register skew at SS | at most 50 ps | top 40.3 ps (28.7 at TT, 21.2 at FF); 68.6 ps in run r18 before the leaf ECO | c01 |
 | Clock slew at TT | at most 60 ps | lane 43.2, update 57.0, top 16.5 ps | c01 (s05, s06) |
-| Slew at SS | at most 320 ps, 20% margin on the crossings | partitions met; top met, worst 202.3 ps at any pin (c01), worst at a crossing load 174.4 ps (r18, not measured again) | c01, r18 |
+| Slew at SS | at most 320 ps, 20% margin on the crossings | partitions met; top met, worst 202.3 ps at any pin, worst at a crossing load 175.7 ps | c01 |
 | DRC markers after routing | none | 0 on both partitions, 0 on the top (the deck judged 160 of the top's 798 windows, as sign-off samples them) | c01 |
 | Starting utilization per partition | 54% | 53.8% (lane and update) | r02, r05 |
 | Top channels | at most 12 um | 12.0 um | c01, `make check-targets` |
@@ -75,10 +75,11 @@ typical-only SRAM views are estimates.
 | `model/` | the Python reference model, its vector generator and checks, and the Murphi protocol models |
 | `tests/cases/` | vectors written by `model/gen_vectors.py` |
 | `constraints/` | SDC for each level in the modes `func` and `shift` |
-| `flow/` | ORFS synthesis settings and the own OpenROAD stages of each level, and the scan scripts |
+| `flow/` | ORFS synthesis settings and the own OpenROAD stages of each level, the scan scripts, and the stages of ECO 1 (`flow/eco1/`) |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations of the three levels |
 | `scripts/` | CI, the floorplan and scan target check, flat timing and its SPEF merge, summed IR, clock slew, the modeled bump sources |
 | `doc/` | specification, interface, design review and integration notes |
+| `eco/` | ECO 1 as patches to the released sources and documents, applied to a copy in `build/eco1/src` |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Tools
@@ -92,13 +93,17 @@ Debian's `rumur`. Everything else is in this repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run` calls it): model checks, vector check, `signoff run --only lock,design,bench` at every level with mutants at the top, the lane flow through global placement, `signoff run --early` on every level, and the floorplan and scan target check |
+| `make test` | what CI runs (`.ci/run` calls it): model checks, vector check, `signoff run --only lock,design,bench` at every level with mutants at the top, the same on `lfib_lane-eco1` with the patched sources, the lane flow through global placement, `signoff run --early` on every level, and the floorplan and scan target check |
 | `make -f mk/bench.mk bench` | all fifteen bench runs (sign-off runs the first twelve, the most that its configuration takes; `reset_sweep` and the two `power_on` runs are in `make bench` only) |
 | `make model` | the two Murphi models, outside CI |
 | `make mutant-proofs` | the SBY proofs that mutants 25 and 101 of the sign-off draw are equivalent under the stated conditions, each with a run that must fail (record m03), outside CI |
 | `make flow-lfib_lane`, `make flow-lfib_update`, `make flow-lfib_top` | one level through its stages; a stage reruns only when the checksum of its inputs changes |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` on each level (the partitions while the top is built) and the own checks |
 | `make compare-builds BEFORE=DIR` | another build's final layout files (SHA-256 without their dates of writing) and sign-off figures against this one's, level by level |
+| `make eco1` | ECO 1 on the build of release 1.0: the patched sources, the lane's ECO and the top on its views, `signoff run --record` on `lfib_lane-eco1` and `lfib_top-eco1`, the released testbench against the ECO's netlist, flat timing and the own checks on the ECO's layouts |
+| `make eco1-sources` | only the patched copy of the sources in `build/eco1/src`, as CI makes it |
+| `make handoff` | the views for chip integration, release 1.0 in `build/handoff` and release 1.1 in `build/handoff/1.1` |
+| `make view-readback` | the top's LEF, Liberty and clock latency views read back in a stand-in chip and timed against the top's own layout (`VIEW_BUILD=build/eco1/flow/lfib_top VIEW_PARTITIONS=build/eco1/flow` for release 1.1) |
 | `make clock-table` | `clk` on the top's final layout at SS, TT and FF, one session a corner: the top's registers and each partition's registers against their mean |
 
 Build results go to `build/`, which may be a link to a cache folder.
