@@ -72,10 +72,14 @@ in three sessions (``make eco1-lfib_lane-5_4_fill``).
    10 um from that place or a cell of the start moves. It destroys the
    wires of the new and changed nets and routes them globally.
 2. ``flow/eco1/lane_route.py`` reads that database as DEF in a scratch
-   session, holds every other net as special wiring of exactly its
-   shapes, and routes the new and changed nets in detail. The router
-   can then neither move nor rip up a wire of the start. Their wiring is
-   spliced into the DEF of the ECO's database.
+   session, makes every other net special with its wires replaced by
+   routing obstructions of exactly their shapes, and routes the new and
+   changed nets in detail. The router can then neither move nor rip up a
+   wire of the start. Their wiring is spliced into the DEF of the ECO's
+   database. A full detailed route on the lane had rerouted 155 nets that
+   the change did not touch (run e01), and special wiring in place of the
+   obstructions left corner-to-corner spacing markers that the router
+   does not check against it (run e02).
 3. ``flow/eco1/lane_fill.tcl`` reads the spliced DEF, stops when a net
    that had wires at the start has none, and fills the rows again as the
    released fill stage does.
@@ -93,7 +97,7 @@ start. In run e03, 52 filler entries differ from the start (136,001
 fillers against 136,023), all among the new cells, between x = 44.7 and
 48.7 um and y = 114.2 and 119.1 um.
 
-.. list-table:: New cells (run e02)
+.. list-table:: New cells (run e03)
    :header-rows: 1
 
    * - Cell
@@ -198,7 +202,10 @@ Run e03 is ``make eco1`` on the build of release 1.0 (run c01), with
 ``build/eco1`` empty at the start (record e03). It took 53 minutes: 7 for
 the lane, 2 for the top, and the rest for sign-off and the own checks.
 Sign-off gives SIGNOFF PASS for ``lfib_lane-eco1`` (29 checks, run s10)
-and ``lfib_top-eco1`` (30 checks, run s11). Power and drop figures are
+and ``lfib_top-eco1`` (30 checks, run s11). The release runs give SIGNOFF
+PASS for ``lfib_lane-eco1`` (30 checks, run s12), ``lfib_update`` (29, run
+s13) and ``lfib_top-eco1`` (31, run s14), with the lock and the record
+compared. Release 1.1 is commit 1e36ab9. Power and drop figures are
 estimates, since the SRAMs' views are typical only.
 
 .. list-table:: The ECO's own figures (run s10)

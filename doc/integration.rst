@@ -17,6 +17,16 @@ levels passes in both modes on run c01.
 The top's release run (s09) passes too. These notes
 describe release 1.0, commit e62ebfb.
 
+Release 1.1, commit 1e36ab9, carries ECO 1 in the four lanes (a member
+with the push flag and tunnel label 3 pushes nothing, Kowloon-LFIB ECO 1).
+Its ports, pins, outline, placement, clock trees, grid and every wire of
+the top are those of release 1.0, and sign-off of run e03 gives the same
+figures as run c01 at the precision of these notes: timing, port budgets
+and flat slack, clock latency views (192.4 ps for the lane at SS), power
+and drop. Its views are written to ``build/handoff/1.1`` by ``make
+handoff``, and the lanes' abstract differs from release 1.0 in its
+obstructions and in listing the supply pins first.
+
 The layouts are those of run c01, which rebuilt every level from a fresh
 clone with ``make signoff`` at the pinned thread counts. Its partitions are
 byte for byte those of runs s03 and s04, and the top's route up to its

@@ -90,6 +90,11 @@ top's database judged against the lane's M6 limit (1,078 nets above it).
 
 Power and drop are estimates, since the SRAMs' views are typical only.
 
+The release runs on the same layouts, at commit 1e36ab9, gave SIGNOFF
+PASS for ``lfib_lane-eco1`` (30 checks, run s12), ``lfib_update`` (29,
+run s13) and ``lfib_top-eco1`` (31, run s14), with the lock and the record
+compared.
+
 Own checks
 ----------
 

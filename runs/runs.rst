@@ -442,3 +442,33 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 0
      - SIGNOFF PASS, 30 checks (record e03)
+   * - s12
+     - lfib_lane-eco1
+     - release run (``--release``) on the layout of run e03, at commit 1e36ab9
+     - sign-off
+     - +20.1
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks, lock and record compared
+   * - s13
+     - lfib_update
+     - release run (``--release``) for release 1.1, on the database of release 1.0
+     - sign-off
+     - +219.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, lock and record compared
+   * - s14
+     - lfib_top-eco1
+     - release run (``--release``) on the top of run e03, at commit 1e36ab9
+     - sign-off
+     - +137.4
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks, lock and record compared

@@ -20,11 +20,11 @@ fi
 
 PYTHONDONTWRITEBYTECODE=1 python3 "$fresh"/model/gen_vectors.py "$fresh"/tests/cases > build/eco1/vectors.log
 
-if [ -d "$out" ] && diff -r -q -x __pycache__ "$out" "$fresh" > /dev/null; then
+if [ -d "$out" ] && diff -r -q -x __pycache__ "$out" "$fresh" > build/eco1/sources_diff.log; then
   rm -rf "$fresh"
   echo "eco1: sources in $out unchanged"
 else
   rm -rf "$out"
   mv "$fresh" "$out"
-  echo "eco1: sources in $out"
+  echo "eco1: sources in $out$( [ -s build/eco1/sources_diff.log ] && echo ", replacing a copy that differed (build/eco1/sources_diff.log)")"
 fi

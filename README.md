@@ -66,6 +66,50 @@ typical-only SRAM views are estimates.
 | Coverage | 90% of lines and branches | lane 100% of 239 lines and 100% of 66 branches, update 100% of 422 lines and 232 branches, top 100% of 655 lines and 288 branches (13, 13 and 20 points in constant functions or in code that constants switch off are not counted) | c01, s07, s08, s09 (sign-off `coverage`) |
 | Scan chains | every flop on a chain, shift through every chain | 13 chains at the top, 2 per lane, 3 in the update; every chain shifts on the final netlists | c01, `make scan-shift` |
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO 1: a member whose push flag is set and
+whose tunnel label is 3, the implicit null label, pushes nothing, and its
+lookup checks the swap label against the next hop's range. Ports, latency,
+throughput, table formats and the update partition are unchanged. The
+change is made as an ECO on the routed layouts of release 1.0, which stay
+as they are (Kowloon-LFIB ECO 1). `eco/eco1/` holds the change as patches
+to the released sources and documents, and `make eco1` runs the ECO from
+the build of release 1.0 in 53 minutes (run e03): seven gates in the
+lane's free sites, 28 nets routed with every other wire held, the top's
+own layout unchanged on the new lane views, sign-off, flat timing and the
+own checks.
+
+Release 1.1 is commit 1e36ab9. `signoff run` gives SIGNOFF PASS for
+`lfib_lane-eco1` (29 checks, run s10) and `lfib_top-eco1` (30 checks,
+run s11), with their frozen checks and goals, and `lfib_update` keeps its
+sign-off of release 1.0. The release runs (`signoff run --release`) give SIGNOFF PASS for
+`lfib_lane-eco1` (30 checks, run s12), `lfib_update` (29, run s13) and
+`lfib_top-eco1` (31, run s14), with the lock and the record compared, and
+flat timing passes in both modes with the ECO lane in all four placements.
+
+| Figure | 1.0 (c01) | 1.1 (e03) |
+|---|---|---|
+| Lane setup at SS, hold at FF | +20.1 / +3.0 ps | +20.1 / +3.0 ps |
+| Update partition setup, hold | +219.3 / +5.6 ps | the same layout |
+| Top setup at SS, hold at FF | +137.4 / +11.9 ps | +137.4 / +11.9 ps |
+| Flat timing, func and shift (setup / hold) | +20.1 / +5.6, +380.3 / +5.6 ps | +20.1 / +5.6, +380.3 / +5.6 ps |
+| Lane cells placed, cell area | 14,340, 2,270.5 um² | 14,347, 2,271.2 um² |
+| Top's own cells, cell area | 12,034, 1,365.5 um² | 12,034, 1,365.5 um² |
+| Power, lane and top (estimates) | 58.49, 305.43 mW | 58.49, 305.43 mW |
+| Static drop: lane, top grid, summed (estimates) | 0.38%, 1.67%, 2.06% | 0.38%, 1.67%, 2.06% |
+
+| ECO figure | Lane | Top |
+|---|---|---|
+| Cells added | 7 (a NOR2, three AND5, two AND4, an OR2) | 0 |
+| Cells removed, resized, moved | 0, 0, 0 | 0, 0, 0 |
+| Nets rerouted | 28 (7 new, 21 whose pins changed) | 0 |
+
+The release 1.0 testbench, run on the ECO's lane netlist with the ECO's
+vectors, fails on the 25 implicit null lookups alone, and the patched
+testbench passes (`scripts/eco1_released_bench.sh`, record e03).
+`make handoff` writes the views of release 1.1 to `build/handoff/1.1`.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -143,6 +187,24 @@ Build results go to `build/`, which may be a link to a cache folder.
   conditions.
 - No SDC sets a clock-path slew limit, so `make clock-slew` only states
   that; the sign-off clock slew check covers the limit at TT.
+- ECO 1: `files.synth` of `lfib_lane-eco1` is spliced from the released
+  synthesis, with the cones of the 21 changed registers from a full
+  synthesis of the patched RTL. A full synthesis maps the lane anew, and
+  equivalence then left 72 registers undecided (record e01). The `rtl`
+  check compares the ECO's netlist with the patched RTL itself, 68 of 8,306
+  points on random cycles.
+- ECO 1: the lane's ECO database is read back from the DEF into which its
+  route was spliced, so attributes that DEF does not carry are not kept;
+  sign-off's frozen check finds everything that it keeps unchanged.
+- ECO 1: a member with swap label 3 and no push is still checked against
+  its next hop's range, and an AHB read of a member with push and tunnel
+  label 3 returns the push flag that the lookup ignores (review rows E7
+  and E8). The release 1.0 vectors already hold 25 lookups of such members,
+  which change result under ECO 1.
+- `make signoff` was not run again from a clean checkout after ECO 1. No
+  input of the release 1.0 flow, constraints, RTL, testbench or sign-off
+  configurations differs between commit e62ebfb and release 1.1 (`git diff
+  e62ebfb` on those folders is empty).
 - The ECO and hold ECO stages each run the detailed router's first two
   passes over the whole die, about 25 minutes each on 14 threads, so the
   top takes about four hours from synthesis with other runs beside it
