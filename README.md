@@ -80,7 +80,8 @@ lane's free sites, 28 nets routed with every other wire held, the top's
 own layout unchanged on the new lane views, sign-off, flat timing and the
 own checks.
 
-Release 1.1 is commit 1e36ab9. `signoff run` gives SIGNOFF PASS for
+Release 1.1 is commit 1e36ab9; later commits change only records,
+documents and the messages of `scripts/eco1_sources.sh`. `signoff run` gives SIGNOFF PASS for
 `lfib_lane-eco1` (29 checks, run s10) and `lfib_top-eco1` (30 checks,
 run s11), with their frozen checks and goals, and `lfib_update` keeps its
 sign-off of release 1.0. The release runs (`signoff run --release`) give SIGNOFF PASS for
