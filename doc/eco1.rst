@@ -5,7 +5,8 @@ Kowloon-LFIB ECO 1
 Change
 ======
 
-Label 3 is the implicit null label (RFC 3032, section 2.1). A downstream
+Label 3 is the implicit null label (MPLS Label Stack Encoding, RFC 3032,
+section 2.1). A downstream
 router advertises it, but it is never carried in a label stack, so a
 lookup never pushes it. From release 1.1, a member whose push flag
 (``flags[0]``) is set and whose tunnel label is 3 pushes nothing. Its
