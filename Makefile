@@ -5,11 +5,10 @@ include mk/bench.mk
 include mk/model.mk
 include flow/flow.mk
 include flow/top/top.mk
-include flow/eco1/eco1.mk
 include mk/checks.mk
 include mk/formal.mk
 
-.PHONY: all test ci signoff eco1
+.PHONY: all test ci signoff
 
 all: flow flow-lfib_top
 
@@ -22,12 +21,8 @@ ci:
 signoff:
 	bash scripts/signoff_all.sh
 
-# ECO 1 on the build of release 1.0, to sign-off and the own checks; outside CI
-eco1:
-	bash scripts/eco1_all.sh
-
-# views for chip integration, one folder a level, release 1.0 in build/handoff and 1.1 in build/handoff/1.1
-# Release 1.1 is ECO 1 on the build of 1.0; its update partition is that of 1.0. A missing view fails.
+# views for chip integration, one folder a level, in build/handoff. A missing view fails.
+# The views of releases 1.0 and 1.1 are made at their own commits (README, section Earlier releases).
 HANDOFF_LEVELS := lfib_lane lfib_update lfib_top
 
 # $(1) build folder of the level, $(2) level, $(3) handoff folder
@@ -40,9 +35,8 @@ handoff_level = mkdir -p $(3) && \
   cp constraints/$(2).sdc constraints/$(2)_shift.sdc $(3)/
 
 .PHONY: handoff
-handoff: flow flow-lfib_top eco1-flow
+handoff: flow flow-lfib_top
 	@$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,build/flow/$(level),$(level),build/handoff/$(level)) && ) true
-	@$(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,build/eco1/flow/$(level),$(level),build/handoff/1.1/$(level)) && ) true
 
 # a build beside this one (BEFORE, a project root) against this one: layout files and sign-off figures, level by level
 .PHONY: compare-builds

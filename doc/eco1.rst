@@ -19,6 +19,13 @@ are unchanged.
 The change was requested for release 1.1 and is made as an ECO on the
 routed layouts of release 1.0, which stays as it is and keeps building.
 
+Since release 1.1 the project's sources carry the change, so a build of
+the current sources makes it by synthesis. The ECO's stages, its
+configurations ``lfib_lane-eco1`` and ``lfib_top-eco1`` and ``make eco1``,
+which this document describes, are those of commit 1e36ab9, the commit of
+release 1.1; the patches stay in ``eco/eco1`` as the record of the change
+against release 1.0.
+
 Logic
 =====
 

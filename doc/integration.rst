@@ -1051,7 +1051,7 @@ Read-back of the top's views
 views back as chip integration will, and sets them against the top's
 final layout. ``VIEW_BUILD`` names the top's build folder, by default
 ``build/flow/lfib_top``, and ``build/eco1/flow/lfib_top`` for the views of
-release 1.1. The command fails when a view is missing, when a pin of the
+release 1.1 as ``make eco1`` builds them at that release's commit, 1e36ab9. The command fails when a view is missing, when a pin of the
 LEF view is missing, extra or moved against the layout, when a port with
 a timed path on the layout has none through the view, or when the report
 of a session cannot be parsed. It was run on the build of run c01, whose
@@ -1206,7 +1206,8 @@ integration must meet the budgets of the constraints and not rely on the
 view's slack at the inputs.
 
 The views of release 1.1 (run e03, ``make view-readback
-VIEW_BUILD=build/eco1/flow/lfib_top VIEW_PARTITIONS=build/eco1/flow``) read
+VIEW_BUILD=build/eco1/flow/lfib_top VIEW_PARTITIONS=build/eco1/flow`` on the
+build of ``make eco1`` at commit 1e36ab9) read
 back in the same way. The LEF's 2,954 pins match the layout, and every
 figure of the table above is the same but one: through the SS view,
 ``scan_out[7:0]`` has +130.7 ps of setup against +130.8 ps. The top's own

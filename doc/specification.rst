@@ -82,11 +82,18 @@ Range check
 
 The range entry is the row given by the member's next hop. The label that
 is checked is the one the next hop receives on top of the stack, which is
-the tunnel label when the member's push flag (``flags[0]``) is set and the
-swap label otherwise. The check passes when the range entry is valid, the
-label is at least the base label, and ``label - base < 2^size``. Labels are
-20 bits wide and the size exponent is 0 to 31, so a size of 20 or more
-passes every label at or above the base.
+the tunnel label when the member pushes and the swap label otherwise. A
+member pushes when its push flag (``flags[0]``) is set and its tunnel label
+is not 3. Label 3 is the implicit null label, which is never carried in a
+label stack, so a member with the push flag and tunnel label 3 pushes
+nothing and is looked up exactly as a member without the push flag. The
+check passes when the range entry is valid, the label is at least the base
+label, and ``label - base < 2^size``. Labels are 20 bits wide and the size
+exponent is 0 to 31, so a size of 20 or more passes every label at or above
+the base.
+
+An AHB read of such a member returns the push flag and the tunnel label as
+written.
 
 Exceptions
 ----------

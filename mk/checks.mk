@@ -14,7 +14,7 @@ slvt-share:
 	python3 $(CHECKS_ROOT)/scripts/slvt_share.py $(CHECKS_LEVELS)
 
 # the top's hand-off views read back as chip integration reads them, against the top's own layout
-# VIEW_BUILD is a build folder of the top (build/eco1/flow/lfib_top for release 1.1), VIEW_PARTITIONS the folder of
+# VIEW_BUILD is a build folder of the top, VIEW_PARTITIONS the folder of
 # the partitions' builds beside it, if elsewhere, and VIEW_WORK takes the sessions.
 VIEW_BUILD ?= build/flow/lfib_top
 .PHONY: view-readback

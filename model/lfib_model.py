@@ -27,6 +27,7 @@ TABLE_ENTRIES = {
 }
 
 LABEL_LIMIT = 1 << 20
+LABEL_IMPLICIT_NULL = 3
 
 # register offsets
 CONTROL = 0x00
@@ -170,9 +171,10 @@ class Member:
     def unpack(cls, data):
         return cls(data & 1, (data >> 1) & 0xFFFFF, (data >> 21) & 0xFFFFF, (data >> 41) & 0xFF, (data >> 49) & 0xFF)
 
+    # the implicit null label is never pushed, so such a member is looked up as one without the push flag
     @property
     def push(self):
-        return self.flags & 1
+        return int(self.flags & 1 == 1 and self.tunnel_label != LABEL_IMPLICIT_NULL)
 
     @property
     def top_label(self):

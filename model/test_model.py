@@ -168,6 +168,32 @@ def test_range_outcomes():
     assert model.lookup(5, 1) == m.Result(0, 0, 1, 9, 1005, 0, 0)
 
 
+def test_implicit_null_never_pushed():
+    model = m.Lfib()
+    build_table(model)
+
+    # push flag with tunnel label 3: the swap label is checked and nothing is pushed
+    rewrite_member(model, m.member_data(1, 1005, 3, 9, 0x01))
+    assert model.lookup(5, 1) == m.Result(0, 0, 0, 9, 1005, 3, 0)
+    rewrite_member(model, m.member_data(1, 1005, 3, 9, 0xFF))
+    assert model.lookup(5, 1) == m.Result(0, 0, 0, 9, 1005, 3, 0)
+    assert model.write(0x4000 + 4 * 9, m.range_data(1, 0, 3))
+    assert model.lookup(5, 1) == m.Result(4, 0)
+
+    # the neighbouring labels are pushed
+    for label in (2, 4):
+        rewrite_member(model, m.member_data(1, 1005, label, 9, 0x01))
+        assert model.lookup(5, 1) == m.Result(0, 0, 1, 9, 1005, label, 0)
+    rewrite_member(model, m.member_data(1, 1005, 0x80003, 9, 0x01))
+    assert model.lookup(5, 1) == m.Result(4, 0)
+
+    # without the push flag, label 3 is an ordinary label
+    rewrite_member(model, m.member_data(1, 3, 77, 9, 0))
+    assert model.lookup(5, 1) == m.Result(0, 0, 0, 9, 3, 77, 0)
+    rewrite_member(model, m.member_data(1, 5, 3, 9, 0))
+    assert model.lookup(5, 1) == m.Result(0, 0, 0, 9, 5, 3, 0)
+
+
 def test_member_staging():
     model = m.Lfib()
     assert not model.write(0x2004 + 8 * 3, 1)

@@ -24,10 +24,6 @@ step signoff_top signoff run signoff/lfib_top.toml -j 4 --only lock,design,bench
 step signoff_lane signoff run signoff/lfib_lane.toml -j 4 --only lock,design,bench --out build/ci/signoff_lane
 step signoff_update signoff run signoff/lfib_update.toml -j 4 --only lock,design,bench --out build/ci/signoff_update
 
-# ECO 1: the patched sources, and the patched testbench on them
-step eco1_sources make --no-print-directory eco1-sources
-step signoff_lane_eco1 signoff run signoff/lfib_lane_eco1.toml -j 4 --only lock,design,bench --out build/ci/signoff_lane_eco1
-
 # flow results
 wait $flow_lane $flow_update $flow_top
 step flow_lane test "$(cat build/ci/flow_lane.rc)" = 0

@@ -13,6 +13,8 @@ package lfib_tb_pkg;
   localparam int EXCEPTION_MEMBER_UNCORRECTABLE = 6;
   localparam int EXCEPTION_RANGE_UNCORRECTABLE = 7;
 
+  localparam logic [19:0] LABEL_IMPLICIT_NULL = 20'd3;
+
   typedef struct packed {
     logic [2:0]  exception;
     logic        corrected;
@@ -156,6 +158,11 @@ package lfib_tb_pkg;
     data[20:1] = 20'(base_label);
     data[25:21] = 5'(size_exponent);
     return data;
+  endfunction
+
+  // a push flag with the implicit null label pushes nothing
+  function automatic bit member_pushes(logic [56:0] member);
+    return member[49] && member[40:21] != LABEL_IMPLICIT_NULL;
   endfunction
 
   function automatic int member_index(logic [56:0] descriptor, logic [15:0] hash);

@@ -27,8 +27,8 @@ checks (runs s07 and s08), `lfib_top` with 30 (run s09).
 
 Release 1.0 is commit e62ebfb, the commit whose flow, constraints and
 recorded figures the release runs read; the figures in this README come
-from run c01 of that flow. Later commits change only records and
-documents.
+from run c01 of that flow. The commits after it up to ECO 1 change only
+records and documents.
 
 RTL freeze is declared at commit 77fedc0. Later RTL changes need a reason
 from a report, a review or a failing test.
@@ -74,14 +74,15 @@ lookup checks the swap label against the next hop's range. Ports, latency,
 throughput, table formats and the update partition are unchanged. The
 change is made as an ECO on the routed layouts of release 1.0, which stay
 as they are (Kowloon-LFIB ECO 1). `eco/eco1/` holds the change as patches
-to the released sources and documents, and `make eco1` runs the ECO from
-the build of release 1.0 in 53 minutes (run e03): seven gates in the
+to the sources and documents of release 1.0, and `make eco1`, at the
+commit of release 1.1, runs the ECO from the build of release 1.0 in 53
+minutes (run e03): seven gates in the
 lane's free sites, 28 nets routed with every other wire held, the top's
 own layout unchanged on the new lane views, sign-off, flat timing and the
 own checks.
 
-Release 1.1 is commit 1e36ab9; later commits change only records,
-documents and the messages of `scripts/eco1_sources.sh`. `signoff run` gives SIGNOFF PASS for
+Release 1.1 is commit 1e36ab9; the commits after it up to 6c6af0f change
+only records, documents and the messages of `scripts/eco1_sources.sh`. `signoff run` gives SIGNOFF PASS for
 `lfib_lane-eco1` (29 checks, run s10) and `lfib_top-eco1` (30 checks,
 run s11), with their frozen checks and goals, and `lfib_update` keeps its
 sign-off of release 1.0. The release runs (`signoff run --release`) give SIGNOFF PASS for
@@ -108,23 +109,50 @@ flat timing passes in both modes with the ECO lane in all four placements.
 
 The release 1.0 testbench, run on the ECO's lane netlist with the ECO's
 vectors, fails on the 25 implicit null lookups alone, and the patched
-testbench passes (`scripts/eco1_released_bench.sh`, record e03).
-`make handoff` writes the views of release 1.1 to `build/handoff/1.1`.
+testbench passes (`scripts/eco1_released_bench.sh` at commit 1e36ab9,
+record e03). `make handoff` at that commit writes the views of release 1.1
+to `build/handoff/1.1`.
+
+## Sources after release 1.1
+
+The sources now carry ECO 1: its patches are merged into `rtl/`, `model/`,
+`tests/cases` and `doc/`, and `tb/` is the testbench of release 1.1 with
+its vectors read from `tests/cases`, equal to the locked testbench. A build
+of these sources makes the change by synthesis. The ECO's stages, its
+configurations `lfib_lane-eco1` and `lfib_top-eco1`, `make eco1` and
+`make eco1-sources` have left this branch; they are at commit 1e36ab9. No
+layout of these sources has been signed off yet: the signed-off layouts
+are those of releases 1.0 and 1.1.
+
+## Earlier releases
+
+Releases 1.0 and 1.1 stay rebuildable from their commits:
+
+- Release 1.0: check out e62ebfb into a fresh clone and run `make signoff`.
+- Release 1.1: check out 1e36ab9 into a fresh clone, run `make signoff`
+  (the build of release 1.0) and then `make eco1`.
+
+The lock of sign-off now holds the testbench of release 1.1 with its
+vectors in `tests/cases`, so the lock check at either older commit finds
+the testbench changed, and `signoff run` there no longer gives the
+verdict of its release. Such a rebuild is compared with the records of
+its release by `make compare-builds BEFORE=DIR` (layout files without
+their dates, and every sign-off figure), not signed off again.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `lfib_pkg` holds `WRITE_BUFFER_DEPTH` |
-| `tb/` | the self-checking top-level testbench and behavioural SRAM and clock-gate models |
+| `tb/` | the self-checking top-level testbench and behavioural SRAM and clock-gate models, equal to the testbench that sign-off's lock holds |
 | `model/` | the Python reference model, its vector generator and checks, and the Murphi protocol models |
 | `tests/cases/` | vectors written by `model/gen_vectors.py` |
 | `constraints/` | SDC for each level in the modes `func` and `shift` |
-| `flow/` | ORFS synthesis settings and the own OpenROAD stages of each level, the scan scripts, and the stages of ECO 1 (`flow/eco1/`) |
+| `flow/` | ORFS synthesis settings and the own OpenROAD stages of each level, and the scan scripts |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations of the three levels |
 | `scripts/` | CI, the floorplan and scan target check, flat timing and its SPEF merge, summed IR, clock slew, the modeled bump sources |
 | `doc/` | specification, interface, design review and integration notes |
-| `eco/` | ECO 1 as patches to the released sources and documents, applied to a copy in `build/eco1/src` |
+| `eco/` | ECO 1 as patches to the sources and documents of release 1.0, merged into the sources since release 1.1 |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Tools
@@ -138,17 +166,15 @@ Debian's `rumur`. Everything else is in this repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run` calls it): model checks, vector check, `signoff run --only lock,design,bench` at every level with mutants at the top, the same on `lfib_lane-eco1` with the patched sources, the lane flow through global placement, `signoff run --early` on every level, and the floorplan and scan target check |
+| `make test` | what CI runs (`.ci/run` calls it): model checks, vector check, `signoff run --only lock,design,bench` at every level with mutants at the top, the lane flow through global placement, `signoff run --early` on every level, and the floorplan and scan target check |
 | `make -f mk/bench.mk bench` | all fifteen bench runs (sign-off runs the first twelve, the most that its configuration takes; `reset_sweep` and the two `power_on` runs are in `make bench` only) |
 | `make model` | the two Murphi models, outside CI |
 | `make mutant-proofs` | the SBY proofs that mutants 25 and 101 of the sign-off draw are equivalent under the stated conditions, each with a run that must fail (record m03), outside CI |
 | `make flow-lfib_lane`, `make flow-lfib_update`, `make flow-lfib_top` | one level through its stages; a stage reruns only when the checksum of its inputs changes |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` on each level (the partitions while the top is built) and the own checks |
 | `make compare-builds BEFORE=DIR` | another build's final layout files (SHA-256 without their dates of writing) and sign-off figures against this one's, level by level |
-| `make eco1` | ECO 1 on the build of release 1.0: the patched sources, the lane's ECO and the top on its views, `signoff run --record` on `lfib_lane-eco1` and `lfib_top-eco1`, the released testbench against the ECO's netlist, flat timing and the own checks on the ECO's layouts |
-| `make eco1-sources` | only the patched copy of the sources in `build/eco1/src`, as CI makes it |
-| `make handoff` | the views for chip integration, release 1.0 in `build/handoff` and release 1.1 in `build/handoff/1.1` |
-| `make view-readback` | the top's LEF, Liberty and clock latency views read back in a stand-in chip and timed against the top's own layout (`VIEW_BUILD=build/eco1/flow/lfib_top VIEW_PARTITIONS=build/eco1/flow` for release 1.1) |
+| `make handoff` | the views for chip integration of this build in `build/handoff` (those of releases 1.0 and 1.1 at their commits) |
+| `make view-readback` | the top's LEF, Liberty and clock latency views read back in a stand-in chip and timed against the top's own layout (`VIEW_BUILD` and `VIEW_PARTITIONS` name another build) |
 | `make clock-table` | `clk` on the top's final layout at SS, TT and FF, one session a corner: the top's registers and each partition's registers against their mean |
 
 Build results go to `build/`, which may be a link to a cache folder.
