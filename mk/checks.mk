@@ -21,3 +21,16 @@ VIEW_BUILD ?= build/flow/lfib_top
 view-readback:
 	@env $(call flow_environment,lfib_top) python3 $(CHECKS_ROOT)/scripts/view_readback.py $(VIEW_BUILD) \
 	  $(if $(VIEW_PARTITIONS),--partitions $(VIEW_PARTITIONS)) $(if $(VIEW_WORK),--work $(VIEW_WORK))
+
+# power by level, group, unit, threshold voltage class and clock, from each level's sign-off run and final netlist
+# POWER_SIGNOFF is the folder of the sign-off runs, POWER_FLOW that of the builds.
+POWER_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff
+POWER_FLOW ?= $(CHECKS_ROOT)/build/flow
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(CHECKS_ROOT)/build/checks
+	python3 $(CHECKS_ROOT)/scripts/power_breakdown.py \
+	  $(foreach level,$(CHECKS_LEVELS),--level $(level)=$(POWER_SIGNOFF)/$(level),$(POWER_FLOW)/$(level)/6_final.v) \
+	  --limits $(CHECKS_ROOT)/signoff --json $(CHECKS_ROOT)/build/checks/power_breakdown.json \
+	  > $(CHECKS_ROOT)/build/checks/power_breakdown.rst
+	@grep -A12 '^lfib_top$$' $(CHECKS_ROOT)/build/checks/power_breakdown.rst | tail -n +4

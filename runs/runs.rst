@@ -472,3 +472,13 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 0
      - SIGNOFF PASS, 31 checks, lock and record compared
+   * - p01
+     - all levels
+     - power breakdown of release 1.1 (layouts of runs e03 and c01) by level, group, unit, threshold voltage and clock, before the changes for power
+     - sign-off power
+     -
+     -
+     -
+     -
+     -
+     - 305.43 mW, of it 142.5 mW fixed SRAM power, 127.0 mW the SRAMs' views and 35.9 mW cells (estimates)
