@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/top/top.mk
 include mk/checks.mk
 include mk/formal.mk
+include mk/gates.mk
 
 .PHONY: all test ci signoff
 

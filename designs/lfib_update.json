@@ -6,6 +6,7 @@
     "rtl/lfib_sram_256x64.sv",
     "rtl/lfib_sram_256x34.sv",
     "rtl/lfib_secded_decode.sv",
+    "rtl/lfib_clock_gate.sv",
     "rtl/lfib_sync.sv",
     "rtl/lfib_secded_encode.sv",
     "rtl/lfib_ahb_slave.sv",
@@ -35,7 +36,6 @@
   "bench": {
     "top": "lfib_tb",
     "files": [
-      "rtl/lfib_clock_gate.sv",
       "rtl/lfib_crc_hash.sv",
       "rtl/lfib_member_index.sv",
       "rtl/lfib_range_check.sv",

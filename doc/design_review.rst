@@ -13,8 +13,19 @@ stage of the routed top, before runs r16 and r17. Rows P13 to P20 are cases
 found in the repeater plan, the partition clock drivers and the hold repair
 of the top, in run r18 up to its global route. Rows E1 to E12 are cases
 worked through the implicit-null change of ECO 1 before its layout ECO, and
-a severity of none there means that the case holds as changed. Bench runs
-are named as in ``make bench`` (``test=NAME``).
+a severity of none there means that the case holds as changed. Rows G1 to
+G14 are cases worked through the clock gates that both partitions add to
+save power (the SRAM gates, the gate of the lane's key register and the
+tree stage that places them) before the partitions are built again. The
+key register's gate was then dropped after a trial of the lane's tree stage
+(record p02), so rows G1, G3, G4, G10 and G12 hold for it only as reviewed,
+their timing figures, taken from the kit's Liberty tables and from OpenSTA
+on the release 1.1 databases, only size the cases. Rows T1 to T14 are cases
+worked through the top's new clock distribution, the trunk with designed
+delays that replaces the stock tree and the ECO's clock leaf buffers, with
+figures from a trial of the tree stage on the placed top of release 1.0 and
+from OpenSTA on a copy of its database, which was not routed. Bench runs are
+named as in ``make bench`` (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +261,146 @@ are named as in ``make bench`` (``test=NAME``).
      - none
      - None needed.
      - ``test=replace``, ``test=secded``, ``test=forwarding`` and ``test=workload`` on the ECO RTL with their latency and refusal checks, the Murphi models (which carry no labels).
+   * - G1
+     - Lane k and ``rst_n``. At edge k + 2 ``req_ready`` still holds 1 as it resets, so a request offered there loads ``key_r0`` through its gate together with ``valid_r0`` and drains as in row L3. From edge k + 3 ``key_load`` is 0 until ``req_ready`` returns. The inner reset sets ``clear_active`` at row 0, so ``write`` is 1 in all nine banks and every SRAM gate opens on each edge of the reset and of the 256-cycle clear, as the free clock did. A lookup accepted at E0 after the clear loads its key at E0. ``descriptor_read`` of its bank is formed from R0 after E0 and held by the gate's latch while ``clk`` is low, so that macro alone is clocked at E1, and the member and range banks follow at E5 and E8. The first broadcast write retires in a cycle in which its bank is not read, and its ``retire_*`` bit opens that bank's gate on the retiring edge. Before the first reset edge the enables are unknown, because ``clear_active`` and ``valid_r0`` have no value yet, so a macro may be clocked with an unknown chip enable as before, and the clear rewrites every row.
+     - none
+     - None needed.
+     - ``test=core_reset`` (both seeds), ``test=reset_sweep`` and ``test=power_on`` (both seeds). All 15 bench runs pass on the changed RTL. The lane bench of ``tests/clock_gates`` (key gate edges through resets).
+   * - G2
+     - ``u_update`` and ``rst_n``, then ``hresetn``. The sequencer's clear sets all four descriptor and member enables and the range enable, so its nine gates open on each edge of the reset and of the shadow clear. After it a gate opens only in ``STATE_READ_ISSUE`` for its bank and on the ``broadcast_fire`` edge of a shadow write. ``raw_codeword`` takes the word one edge after the read, when the bank's gate is closed and ``rd_out`` holds. ``hresetn`` reaches the sequencer only through the staging and snapshot flags, so a command taken before it completes its bank access with the gate as usual. The first broadcast comes 16 cycles after ``clear_done``, and its shadow write opens the bank's gate on the same edge.
+     - none
+     - None needed.
+     - ``test=fabric_reset``, ``test=both_resets`` (seeds 1 and 2), ``test=staging`` and ``test=secded``. The SRAM benches of ``tests/clock_gates`` (one macro edge for each access, none otherwise).
+   * - G3
+     - Scan. In shift (``scan_en`` 1) an SRAM gate sees ``enable & ~scan_en`` at 0 with its test enable tied low, so the macro is not clocked, where release 1.1 clocked it with ``ce_in`` at 0. The key gate's test enable is ``scan_en``, so ``key_r0`` shifts on every edge. ``scripts/scan_shift.py`` follows a chain flop's clock through an ICG cell to its ``CLK`` pin and simulates the kit's ICG model with ``scan_en`` at 1. In capture (``scan_en`` 0) an SRAM gate opens when the chain contents make its enable 1, as ``ce_in`` did, and the key register loads only with ``req_valid & req_ready``. Both modes hold ``scan_en`` by case analysis, so the key gate's ``SE`` pin is never timed, as for the 16 write-buffer gates. In ``shift`` the SRAM gate's enable is 0 by case analysis, but the timer still carries the clock through the gate's latch to the macro.
+     - none
+     - None needed.
+     - ``scripts/scan_shift.py`` and the ``slack`` check in ``shift`` on the next partition builds. ``tests/clock_gates`` (no macro edge, and one key edge, with ``scan_en`` at 1).
+   * - G4
+     - FEC 17 is written and its entry waits in the buffer. Lookup A for FEC 17 is accepted at E0 and loads its key through the gate. At R1 the compare uses ``fec_r0`` on the free clock and the entry's gated payload, so A takes the forwarded word at E1 while descriptor bank 1 is read through its open gate. In the next cycle ``req_valid`` is 0, ``key_r0`` keeps A's key and ``valid_r0`` is 0. Every bank read, and every busy bit that holds a retirement back, is qualified by a valid bit, so the held key reads no bank. The head then waits 8 cycles and the limiter holds ``req_ready`` low for one cycle while request B is offered, so ``key_load`` is 0, and B is taken at the next edge with its own key. While ``res_valid`` is 0 the result ports carry fields derived from the held key, which Kowloon-LFIB Interface, section Requests and results, allows. The testbench offers a refused request again unchanged, so a key gate that also opened on refused or idle cycles would pass every bench run, and only the unit bench counts the gate's edges. The lane unit bench keeps the broadcast port idle, and its refusals (24 in 4,000 cycles) all fall inside resets, so no limiter refusal is exercised there.
+     - low
+     - None now: the key register's gate was dropped (record p02), and the lane bench of ``tests/clock_gates`` with it.
+     - ``test=forwarding`` and ``test=workload`` (17 or 18 refusals per lane).
+   * - G5
+     - Broadcast order. No broadcast register is gated by this change. The top's broadcast stages and the update partition's ``bc_table``, ``bc_addr`` and ``bc_data`` registers stay on the free clock, the latter loading on ``broadcast_fire``. The write-buffer payloads have been gated since release 1.0, with pointers and occupancy on the free clock. A retirement writes its bank on the edge at which its ``retire_*`` bit opens that bank's gate, so the banks take the writes in buffer order, and ``bc_credit`` and the fences are unchanged.
+     - none
+     - None needed.
+     - ``test=replace`` and ``test=forwarding``, the Murphi broadcast model (unchanged).
+   * - G6
+     - Each SRAM gate is an ``ICGx1_ASAP7_75t_R`` and the macro's clock pin takes 25 fF. With 3 fF of wire the kit's tables give 195.5, 121.7 and 81.8 ps from the gate's clock to its output at SS, TT and FF, and an output slew of 398.9 ps at SS (245.7 and 166.9 ps at TT and FF), over the cell's limit of 320 ps. The net is joined after the tree is built, repair leaves clock nets alone and ICG cells are on the don't-use list, so nothing would size or buffer it, and the ``electrical`` check would fail at SS on all 18 gates.
+     - high
+     - The tree stage puts a BUFx12 between the gate and the macro's pin, beside the pin, which gives 60.5, 42.4 and 32.2 ps from the gate's clock to the pin at SS, TT and FF with 37.4 ps of slew at SS. The stage's comment gives the unbuffered edge as 160 ps, near the FF figure, while at SS it is 398.9 ps. An ICGx5 in the wrappers would give 65.6, 43.0 and 30.6 ps with 87.9 ps.
+     - ``electrical`` check at SS of the next partition builds. The ``clocks`` check's 60 ps slew limit judges register clock pins only (886 of the update partition's 895 in release 1.1), not the SRAM pins.
+   * - G7
+     - The macro's clock now follows its gate and buffer, about 32 ps later at FF and 60 ps later at SS than a register leaf, where release 1.1 clocked the macro from the leaf itself. In release 1.1 the macro inputs keep 9.9 ps of hold at FF at worst (``wd_in``) in the lane and 5.6 ps in the update partition, and 243 and 252 of their 508 macro input pins keep less than 35 ps (308 and 337 less than 42 ps). Hold repair must then add up to about 35 ps on some 250 to 340 pins per partition beside the macros. The read data leaves later by the same delay: the worst read path into R2 keeps 467.2 ps at SS and would keep about 400 ps, and the update partition's path into ``raw_codeword`` keeps 236.1 ps and would keep about 170 ps. Hold on the read data (203.7 ps at FF at worst into R9) only gains. With an unbuffered ICGx1 at a leaf, 474 and 471 pins keep less than 75 ps and the path into ``raw_codeword`` about 31 ps.
+     - medium
+     - The gate's clock pin goes onto the net ahead of its nearest leaf buffer, one stage earlier (22 to 42 ps at FF in the release lane's leaf stages), so that the macro is clocked near the leaf arrival and the macro pins keep the hold they signed off with. Done in the tree stage: with the gate on the leaf itself, hold repair in the lane's tree stage stopped at its buffer limit (record p02).
+     - ``slack`` check of the next partition builds (hold at FF, setup at SS), flat timing.
+   * - G8
+     - The tree stage's test for a gated SRAM clock net, as first written, closed ``[[[lindex $drivers 0] getInst] getMaster] getName]]`` with one bracket too many. Tcl rejects the expression (invalid character "]") at the first SRAM, so the stage would stop before the tree is built in both partitions.
+     - high
+     - The test is rewritten with balanced brackets, matching the master of each driver on the net against ICG.
+     - The tree stage of the next partition builds.
+   * - G9
+     - The tree stage first took a gate's clock pin for a sink of the register tree like a flop's. The builder handles a clock gate differently: in release 1.1 it clocked the 16 write-buffer gates from a tree of their own at 111 to 128 ps at SS and about 76 ps at FF, ahead of the register mean of 216.3 and 128.2 ps, so that the 1,216 flops behind them came out at 219.1 and 127.8 ps. An SRAM gate has no sink below it during the build, since its macro pin is off, so its clock would follow whatever the builder makes of an empty subtree, and an unbuffered ICGx1 on the write-buffer gates' tree would clock its macro near 316 ps at SS.
+     - medium
+     - The tree stage takes the gate's clock pin off for the build, as it does an ungated SRAM pin, and puts it on the net ahead of the nearest register leaf after it (row G7). Its log line names the net, the leaf and the distance. A trial that left the gate's pin on the register tree during the build got 34 delay buffers from the builder's latency balancing (record p02).
+     - The tree stage and the ``slack`` check of the next partition builds.
+   * - G10
+     - Setup and hold of the new enables against the frozen budgets. ``key_load`` is ``req_valid & req_ready``, and ``req_valid`` has 430 ps of input delay from the registers' mean. In release 1.1 it reached ``valid_r0`` at 821.8 ps at SS through its port buffer, three hold buffers and the AND. Clocked at a register leaf, the key gate needs it by about 1,100 ps (55.6 ps of setup in the kit's table at a sharp enable edge, 85.6 ps on the write-buffer gates), and on a gate tree like the write-buffer gates' by about 1,000 ps, so at least about 170 ps remain. Hold at FF gains, because the gate's hold time is negative (-19.7 ps on the write-buffer gates). The SRAM enables met the macros' 50 ps setup at ``ce_in`` and ``we_in`` with at least 241.5 ps at SS in the lane and 351.6 ps in the update partition. The gate's clock sits at a register leaf, so up to 86 ps of gate setup still leaves about 200 ps.
+     - none
+     - None needed.
+     - ``slack`` check of the next partition builds in ``func`` at SS and FF.
+   * - G11
+     - IR drop. A macro's clock pin costs 1.345 pJ an edge, 2.69 mW at 1 GHz, and now switches only with its enable, so the macros' Liberty power and their share of the static drop fall. The sign-off limits of both partitions add 4.0 mW per 256x64 macro and 2.5 mW per other macro, 28.5 mW per partition whatever the clock does, within the 53.9 mW of macro power of the release 1.1 lane, so at most the 24.2 mW of clock pin power can go. What rises is small: the gates' own clock pins, which switch on every edge, the nine clock buffers at the macro pins, which switch with the gates, and any hold buffers of G7. Release 1.1 dropped 0.38% (2.69 mV) in each partition against the 1.0% share.
+     - none
+     - None needed.
+     - ``power`` and ``ir`` checks of the next partition builds and of the top, which takes each partition's power from its own run.
+   * - G12
+     - The four lane placements. A partition's ``.clock`` figure is the mean latency of its registers, and macros and clock gates are left out of it, so the SRAM gates cannot move it. The key register's 320 flops, of 2,589, stood at 223.4 ps at SS and 137.9 ps at FF against a mean of 216.3 and 128.2 ps in release 1.1, and the builder placed the 1,216 gated write-buffer flops at 219.1 and 127.8 ps. A gated key register therefore moves the figure by a few picoseconds at most, and its flops stay port registers near the mean. All four placements take the same lane and one figure, so the top's balance across them holds once its tree stage is run on the new figures.
+     - none
+     - None in the partitions. The top's delay buffers are solved again from the new ``.clock`` figures.
+     - ``clocks`` check of the lane (port registers within 50 ps of the mean), the top's sign-off, ``make clock-table``, flat timing in ``func`` and ``shift`` with all four placements.
+   * - G13
+     - Kowloon-LFIB Specification, section Clocks, says that the clock gates have ``SE`` on ``scan_en`` so that shift clocks all flops, and that they gate the write-buffer payloads. The SRAM gates tie ``SE`` low, the key register's gate is new, and section Scan says only that the chip enables are held off in shift. Section Power grid still gives the SRAM powers that sign-off adds for each macro.
+     - low
+     - Sections Clocks and Scan name the new gates, their test enables and the reason the SRAM gates' is tied low.
+     - No check reads the documents' text.
+   * - G14
+     - The committed sign-off description of ``lfib_update`` (``designs/lfib_update.json``) lists ``rtl/lfib_clock_gate.sv`` only among the bench's files, while the update partition's SRAM wrappers now instantiate the gate, so the partition's own sources lack the module.
+     - low
+     - The file moves into the partition's source list, as the working tree now has it.
+     - The sign-off runs of ``lfib_update``.
+   * - T1
+     - Hold at FF between the channels and the partitions, through the trunk and the designed delays. In the trial the lanes' registers lie 231.4 to 232.4 ps behind the port at FF and the update partition's 234.1 ps, against a mean of 223.8 ps for the top's registers (228.9 ps in channel 0, 221.5 ps in channel 3). The update partition's outputs into ``u_broadcast_stage0``, the misses of record f01, are launched 5.2 ps after channel 0's registers and gain hold, while its inputs from channel 0 lose as much. The lanes' inputs from channels 0 and 3 lose 3.5 and 10.9 ps against a balanced tree. OpenSTA on a copy of the trial's database after the stage's repair keeps at FF at least 28.4 ps on ``bc_data`` into ``u_lane0``, 30.0 ps on a lane's ``rst_n``, 13.8 ps on a lane's ``scan_in``, 39.3 ps on a lane's ``bc_credit``, 29.2 ps on the update partition's ``bc_data`` before the 24 ps repair margin toward the partitions and 45.3 ps on its ``bc_credit`` inputs. The stage ended at +4.9 ps of hold at FF with 942 hold buffers, 771 of them in channel 0 and 161 in the west margin, where the stock tree stage of run r18 needed 1,825.
+     - none
+     - None needed.
+     - The top's ``slack`` check at FF, flat timing in ``func`` and ``shift``.
+   * - T2
+     - The broadcast stages in channels 1 and 2 (79 registers each) hang on taps whose trees are smaller than those of channels 0 and 3 (655 registers each), and no designed delay covers a channel's own tree. Their registers come at 351.6 and 348.6 ps at SS and 213.3 and 212.0 ps at FF, 18.0 to 21.0 ps and 10.5 to 11.8 ps before the mean, and 18.8 and 19.7 ps at FF before ``u_lane1`` and ``u_lane2``, which they feed. In the top's own timing after the stage, ``bc_data`` keeps 18.3 ps of hold into ``u_lane1`` and 16.9 ps into ``u_lane2`` at FF, against 28.4 ps into ``u_lane0``. That is above every repair margin, so no stage adds a hold buffer there. Flat timing kept only +6.9 ps on ``bc_data`` into ``u_lane1`` in record f03, on run r18, whose stock tree stage put the top's leaves from 322.6 to 337.4 ps at FF and the lanes' registers from 326.5 to 339.2 ps. If channel 1's registers lay with lane 1's in run r18 and the rest of the path is unchanged, the new offset of 18.8 ps takes flat hold on these ports to about -12 ps, and nothing in the flow mends it, since the top's own timing keeps +16.9 ps or more. This is a projection, since flat timing needs the routed top.
+     - medium
+     - The tree stage gives each group of the top's registers that lies early against the latest group a designed delay at its foot, solved with the same mix of buffers. In a second trial on the same placement it put one BUFx4 of super-low threshold at the feet of channels 1 and 2 and two at the synchronizer's, and the five groups came to 365.1 to 368.2 ps at SS and 221.3 to 232.2 ps at FF, the top's registers spanning 361.3 to 372.5 ps at SS and 218.5 to 232.2 ps at FF.
+     - The tree stage's balance report, which then lists every channel, flat timing at FF (``bc_data`` of ``u_lane1`` and ``u_lane2``).
+   * - T3
+     - Setup at SS through the trunk and the designed delays. The trial's worst setup at SS is +86.2 ps after the stage's repair (``hdr_out[436]``, +81.6 ps in the OpenSTA session), against +94.8 ps in the stock tree stage of run r18. Broadcast stage 0 feeds stage 1 with its capture 24.9 ps earlier at SS than a balanced tree gives, header stage a feeds stage b 8.9 ps earlier, and the lanes' ``bc_credit`` outputs reach the stages in channels 1 and 2 about 23 ps earlier, while every such path keeps at least +81.6 ps. The broadcast inputs of the lanes keep at least +575.4 ps at SS (``bc_data`` of ``u_lane1``), the lanes' ``bc_credit`` +728.8 ps and the update partition's ``bc_credit`` +299.4 ps. The lanes' registers lie 4.6 ps and the update partition's 0.3 ps later than the top's mean at SS.
+     - none
+     - None needed.
+     - The top's ``slack`` check at SS, flat timing at SS.
+   * - T4
+     - The reset synchronizer's tap. Its two flops take a tap of their own, fed along the south margin from the channels' west branch, and in the trial they lie 342.9 ps behind the port at SS and 215.8 ps at FF. They are the top's earliest registers, 26.7 and 8.0 ps before the mean, which leaves 23.3 ps of the 50 ps that a port register may lie from it (9.7 ps in release 1.1). Hold from ``scan_in[11]`` into ``u_core_reset_sync``, the miss of run r21, gains because the capture comes early. The west margin beside the flops is full of AHB port buffers, so the tap was legalized 9.2 um south of its place (y = 47.5 um, not 56.7 um) and the legalization moved 63 of those buffers by up to 6.2 um. The tree builder put three BUFx12 under the tap for its two flops. The AHB inputs kept at least +485.8 ps of setup and +69.1 ps of hold in flat timing on run r18, so the moves cost nothing that matters.
+     - none
+     - None needed. If margin is wanted, one regular-threshold BUFx2 at the tap's input puts the flops about 3.6 ps late at FF and 3.1 ps early at SS.
+     - The top's ``clocks`` check (port registers within 50 ps of the mean at SS, TT and FF), ``slack`` at FF.
+   * - T5
+     - The four lane placements on one constraint set. Every arm of the lanes' tree runs 43.1 to 43.2 um, and the lanes' pins come within 1.3 ps of each other (181.1 to 182.4 ps at SS, 111.1 to 112.2 ps at FF). Lane 1's pin stands 2.8 um above the buffer halfway along the west arm, but its driver takes the edge from the west branch's buffer 43.1 um away, over the same length as lane 0's, so the short placement gains nothing. All four take one view and one latency figure, and their registers agree within 1.2 ps. The placements differ only in the channel that drives their ``bc_*`` inputs (row T2), while ``req_*``, ``res_*``, ``rst_n`` and ``scan_in`` see the same clock in all four.
+     - none
+     - None needed.
+     - The top's ``clocks`` check, flat timing with all four placements.
+   * - T6
+     - The designed delays on the rebuilt views. The stage solves them from each partition's ``.clock`` figure. The update partition's rebuilt view gives 72.48 ps at FF and 115.85 ps at SS (71.33 and 113.58 ps in release 1.1), which keeps one BUFx2 and one BUFx4 on its branch and puts its registers about 11.5 ps late at FF and 2.5 ps at SS. Stepping the lanes' figure from -15 to +15 ps at FF, with 1.6 times as much at SS, through the stage's rounding on the trial's arrivals leaves the lanes between 11.0 ps late and 2.9 ps early at FF. When the lanes lie late the channels' branch is solved with a bound of 1000 ps, so nothing keeps its delay from leaving the lanes more than 5 ps early at FF, the direction of record f01, although that does not happen in this range. With the lanes late, flat timing, which counts the top's port budgets from the mean over the registers of every level, places that mean about 7 ps later at FF and 4 ps later at SS than the top's own timing does, which costs ``hdr_out`` that much hold in flat timing.
+     - low
+     - The channels' branch is scored as failing when its delay passes the lanes' lag at FF by more than 5 ps, as the partitions' branches are in the other direction. The flat mean needs nothing while the ECO repairs hold 15 ps past zero.
+     - The tree stage's balance report on the rebuilt views, flat timing.
+   * - T7
+     - Scan shift through the trunk. The top has no clock gate, so in ``shift`` (10 ns, ``scan_en`` at 1) every register is clocked through the same trunk and taps as in ``func``, and hold is checked with the same 8 ps uncertainty. The tree stage and every later repair release ``scan_en`` from its case analysis, so the chains' hops between channels (channel 2 into channel 3 loses 9.5 ps at FF against a balanced tree) are repaired together with the functional paths. A lane's ``scan_in`` keeps 13.8 to 15.0 ps at FF in the top's timing after the stage, and flat timing counts it from a later mean (row T6).
+     - none
+     - None needed.
+     - The ``slack`` check in ``shift``, flat timing in ``shift``.
+   * - T8
+     - The trunk's wires. The trunk stands on rows of the south margin from y = 0.27 um to 2.7 um, which it shares with the 1,392 port buffers of the request inputs on the rows at 1.35 to 2.16 um, and legalizing the trunk moved none of those by more than 0.27 um. Its wires of about 43 um along the margin can take only M4 and M6 of ``CLOCK_LAYERS`` (M4 to M7), and on M6 they must pass the via stacks that join the margin's rails to the M7 straps. The stage estimates every clock wire on M5 (19.3 ohm/um, against 20.3 on M4 and 11.9 on M6). The channels' branch also climbs 44 um from each foot to its tap, which the lanes' branch does not, so the balance between the branches can move by a few picoseconds once the wires are routed. The trial was not routed, so none of this was seen on wires.
+     - low
+     - None now.
+     - The global route stage's congestion report and the trunk nets' layers, the top's ``clocks`` check and flat timing on the extracted route.
+   * - T9
+     - The margin feed hangs on the channels' west branch buffer, which then drives three loads over about 100 um of wire, where the east branch buffer drives two over 86 um. At SS the input slew is 49.6 ps at channel 0's foot and 51.9 ps at the feed's first buffer, against 35.7 to 40.3 ps at the other feet, and channel 0's registers end 8.9 ps later than channel 3's (376.5 and 367.6 ps). The feed's two wires run 57.6 and 59.2 um, longer than the 45 um that section Clock distribution gives as the trunk's longest.
+     - low
+     - The synchronizer's foot now hangs on the first buffer of the update partition's chain along the margin, 76 um east of it, and the west branch buffer drives only the two feet. In the second trial channels 0 and 3 came to 368.3 and 367.6 ps at SS before the designed delays.
+     - The tree stage's balance report.
+   * - T10
+     - The later stages and the trunk. ``lock_clock_tree`` follows ``clk`` through every buffer, so the trunk, its designed delays and the taps' trees are FIRM from the tree stage on, and no later legalization moves them. The ECO locks only the cells that are PLACED for its legalization and frees them after it, which leaves the FIRM ones alone. The repairs of the global route, the ECO and fill size, buffer or swap data paths only: in the trial the top's ``clk`` still had 171 cells after the stage's own design and hold repair. Fill's slew swaps act only on drivers over the Liberty limit of 320 ps, while the trunk's worst input slew at SS is 51.9 ps and the registers' clock pins see at most 32.8 ps. The final stage changes no cell, so sign-off times the tree as the tree stage built it, on routed wires.
+     - none
+     - None needed.
+     - Fill's ``reports/fill_swaps.txt``, which names every swapped cell, the top's ``clocks`` check.
+   * - T11
+     - After routing no report gives the branches' arrivals. The balance report is written in the tree stage on placement estimates, and the final stage reports only ``report_clock_skew``, which sets the partitions' clock pins against the top's registers (258.4 ps of setup skew in the trial) and so shows nothing of the balance. A branch that routing moves shows only as port skew in sign-off or as slack.
+     - low
+     - Open. ``make clock-table`` gives each partition's registers against the top's mean and the spread of the top's registers at SS, TT and FF on the final layout, one session a corner; a line per channel is not written.
+     - The final stage's report.
+   * - T12
+     - The hold ECO stage is removed. It was added because the ECO timed its new clock leaf buffers without wires (run r21: the synchronizer's leaf came 27 ps late at FF, and hold missed by 13.8 ps into it and by up to 5.3 ps on three header inputs). The ECO now adds no clock cell, so the clock that its hold repair times stays as it is when the changed nets are routed again. What remains is the hold that routing the hold buffers again takes, which together with the clock leaves' nets came to up to 11.3 ps on the header inputs in run r19, against the 5 ps that the ECO repairs past ``ECO_HOLD_MARGIN``. No stage repairs hold after the ECO, and fill's threshold swaps, which only speed cells up, come after it. The first timing of the routed ECO is fill's ``reports/swaps_before.txt``.
+     - low
+     - None needed. A hold miss there would need the stage back for that run.
+     - Fill's ``reports/swaps_before.txt``, the top's ``slack`` check at FF, flat timing.
+   * - T13
+     - IR drop with the new power. The partitions' power falls by some 20 mW each with their SRAM gates, which lowers the current that the top's grid carries to their M6 pins. The top's ``clk`` has 171 cells in the trial (26 BUFx12 of low threshold, 5 of super-low threshold, 39 BUFx12 and 99 BUFx8 of regular threshold and the two delay buffers), where the stock tree stage of run r18 added 526 delay buffers at its leaves and 32 ahead of the partitions' pins, besides the ECO's leaf buffers. The trunk puts 28 cells on the south margin's rows, which the margin feeds of the power grid serve beside the port buffers. The top's drop should fall. No IR analysis was run on the trial.
+     - none
+     - None needed.
+     - The top's ``ir`` check with the partitions' power from their new runs.
+   * - T14
+     - Kowloon-LFIB Specification, section Clock distribution, says that the trunk is balanced by construction and that no trunk wire runs more than about 45 um between buffers. In the trial the top's registers spread from 342.9 to 381.1 ps at SS (210.7 to 232.2 ps at FF), the channels' means lie 27.9 ps apart at SS, and the margin feed runs 57.6 and 59.2 um. The section gives no figure for the channels' registers or the synchronizer, which the designed delays do not reach.
+     - low
+     - The section says which branches the designed delays balance, the groups' feet among them. The figures of the built top go in the record of its run.
+     - No check reads the documents' text.
 
 Notes adopted with these findings: throughput is measured over whole
 multiples of 16 cycles, because 3.75 is met only as an equality at a

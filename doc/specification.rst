@@ -872,50 +872,100 @@ with 5% OCV, 30 ps setup and 8 ps hold uncertainty, in both modes. The SRAM
 models have a typical view only, so their cells take twice the derate
 (10%).
 
-Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``lfib_clock_gate``, with
-``SE`` on ``scan_en`` so that shift clocks all flops. They gate the payload
-of each write-buffer entry, which loads only when a broadcast arrives. Gated
-registers carry payload only, while valid bits and state stay on the
-free-running clock, so that a synchronous reset does not wait for a gate to
-open.
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``lfib_clock_gate``. In
+the write buffer, with ``SE`` on ``scan_en`` so that shift clocks all flops,
+they gate the payload of each entry, which loads only when a broadcast
+arrives. Gated registers carry payload only, while valid bits and state stay
+on the free-running clock, so that a synchronous reset does not wait for a
+gate to open.
+
+Each SRAM wrapper clocks its macro through a gate of its own, enabled by the
+macro's chip enable (``enable`` and not ``scan_en``), with ``SE`` tied low.
+The macro's timing view charges 1.345 pJ on every edge of its clock pin,
+enabled or not, about 2.7 mW per macro at 1 GHz, while on the workload a
+lane's banks are enabled in 5 to 26% of cycles and the update partition's in
+about 3%. The gate changes no result, since the macro acts only with its
+chip enable, and in scan shift the macro stays unclocked as its chip enable
+already holds it. The tree stage hangs each such gate on the net ahead of
+the nearest leaf of the register tree, with a tree buffer between the gate
+and the macro's 25 fF clock pin, so that the macro is clocked about when the
+leaf's registers are. The unit benches in ``tests/clock_gates`` check each
+wrapper's gate against the chip enable, and fail with the gate forced open.
 
 The clock trees are built per level. A lane has one ``clk`` tree that rises
 from its south pin through the spine to about 1,900 flops (about 1,200 in
 the pipeline and 650 in the write buffer, an estimate) and nine SRAM clock
-pins. The update partition has a ``clk`` tree of the same form and a small
-``hclk`` tree at its west edge. The top's ``clk`` tree drives the five
-partition clock pins, the channel registers and the synchronizer. Each
-partition clock pin is driven by a BUFx12 of super-low threshold beside it,
-and delay buffers ahead of that driver place the partition's registers at
-the mean arrival of the top's registers at both the fast and the slow
-corner, so that a channel register and the partition register it feeds see
-a small skew, and flat timing, which counts port budgets from the mean over
-the registers of every level, finds the same mean as the top alone. The
-top's registers slow about 1.7 times from FF to SS. A regular-threshold
-BUFx2 slows 2.0 times at the loads of a delay chain and a super-low BUFx4
-1.6 times (kit Liberty tables at 0.6 fF), so the chain mixes the two, one
-buffer at a time, taking the kind that leaves the smaller lag at the two
-corners together. Run r17 used BUFx2 alone and balanced FF only, which left
-the partitions' registers 35.6 to 51.2 ps later than the top's at SS.
+gates. The update partition has a ``clk`` tree of the same form and a small
+``hclk`` tree at its west edge.
 
-The top's own leaves are balanced at FF in the tree stage, with
-regular-threshold BUFx2 ahead of the early ones, which slow 2.0 times to
-SS. The leaves without them then lie early at SS, up to 70.2 ps on the
-extracted route of run r18 against the 50 ps that a port register may lie
-from the mean. The ECO stage therefore reads every leaf's extracted
-arrival at SS and FF, and gives each leaf more than 30 ps early at SS the
-number of regular BUFx2, up to 3, that brings it nearest the mean at both
-corners without making it more than 10 ps late at FF. With a 5 ps cap (run
-r19) the reset synchronizer's leaf, 13.5 ps early at FF, got one buffer and
-its register stayed 50.4 ps early at SS. The buffers are inserted after the
-incremental global route has started, since a net made before it may get no
-route guides, and the stage stops if any net that it routes again has none.
-The ECO times its new buffers without wires, since their nets are not in
-the extraction that it reads, and a buffer far from its driver takes the
-wire's slow slew: on run r21 the synchronizer's leaf came 27 ps late at FF
-and hold into it failed by 9.7 ps in sign-off. A hold ECO stage therefore
-follows, which extracts the ECO's route, repairs hold on it with the ECO's
-margins and steps, and routes again only the nets that it changes.
+Clock distribution
+------------------
+
+The top's ``clk`` reaches the five partition clock pins, the registers of
+the four channels and the reset synchronizer through a trunk that the tree
+stage builds as a structure, so that it is balanced by construction and
+needs no delay buffers after routing. The four lanes' clock pins and the
+four channels stand at the same pitch (86.3 um), offset by half a pitch, and
+the clock port stands at channel 2. The trunk runs in the south margin, each
+level in a row of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Buffers (BUFx12, LVT)
+     - Ends
+   * - lanes
+     - root at the port, a two-level binary tree split at the lanes' middle
+       and at each pair's middle, with a buffer halfway along each long arm
+     - a BUFx12 of super-low threshold beside each lane's clock pin
+   * - channels
+     - a two-level binary tree of the same form centred under lane 1's pin,
+       a buffer at each channel's foot in the margin
+     - a tap in each channel below the registers' fence, whose own tree the
+       tree builder makes
+   * - reset synchronizer
+     - the first buffer of the update partition's chain, a buffer at the
+       west margin's foot
+     - a tap beside the synchronizer
+   * - update partition
+     - a chain of four along the margin from the root
+     - a BUFx12 of super-low threshold beside its clock pin
+
+No trunk wire along the margin runs more than about 45 um between buffers,
+and the arms of each binary tree have equal lengths, so the lanes' pins
+agree within 1.5 ps and the channel feet within a few ps. The synchronizer's
+foot hangs on the first buffer of the update partition's chain, some 76 um
+east of it, so that the channels' west branch drives only its two feet. The trunk is legalized and fixed
+before the taps' trees are built, since the tree builder otherwise moves a
+tap to the middle of its registers. A channel's tap stands below its fence
+because the fence is full on the band, where a tap was legalized 42 um away.
+
+The taps' trees differ in depth with their loads, 655 registers in channels
+0 and 3 against 79 in channels 1 and 2 and two at the synchronizer. After
+they are built, each group of the top's registers that lies early against
+the latest group gets a designed delay at its foot, so that the broadcast
+stages in channels 1 and 2 are not clocked some 19 ps ahead of the lanes
+that they feed.
+
+A partition's registers sit at its clock pin's arrival plus their mean
+latency, which the partition's flow writes beside its view. The tree stage
+then compares, at FF and SS, the lanes' registers and the update's with the
+mean of the top's registers and gives the early branch a delay at its root:
+the lanes' branch or the channels' for the lanes, the update's pin driver
+for the update. Each designed delay mixes regular-threshold BUFx2, which slow 2.0
+times from FF to SS at the loads of a delay chain, with super-low BUFx4,
+which slow 1.6 times (kit Liberty tables at 0.6 fF), and takes the counts up
+to 16 of each that leave the smallest lags at the two corners together. A
+partition's branch is left no more than 5 ps earlier than the channels at
+FF, where the partitions' outputs into channel registers bind hold (record
+f01). The update partition's registers lie 114 ps behind its pin at SS
+against 192 ps for a lane's, so its branch takes such a delay by design.
+
+Releases 1.0 and 1.1 used a stock tree balanced at FF by delay buffers on
+early leaves and an ECO after routing that delayed the leaves lying early at
+SS (records r19 and r21), which left the top's registers 507.5 ps behind the
+port at SS with 9.7 ps of margin in port register skew.
 
 The partition's register latency is the
 mean clock latency of its registers at each corner, which the partition's
@@ -1019,7 +1069,9 @@ Scan flops are ASAP7 SDFH cells, inserted and stitched by placement by the
 project's scripts. Chains do not cross clock domains or pass through
 the first stage of a synchronizer, which stays a plain flop outside the
 chains. SRAMs are not in the chains, and their chip enables are held off
-while ``scan_en`` is 1 (inside the SRAM wrappers). Chains are stitched after
+while ``scan_en`` is 1 (inside the SRAM wrappers), which also closes each
+SRAM's clock gate, whose test enable is tied low, so the macros are not
+clocked in shift. Chains are stitched after
 synthesis, so the RTL ties all ``scan_out`` ports low.
 
 ===============  ===============================================================  ======================

@@ -16,11 +16,14 @@ slvt-share:
 # the top's hand-off views read back as chip integration reads them, against the top's own layout
 # VIEW_BUILD is a build folder of the top, VIEW_PARTITIONS the folder of
 # the partitions' builds beside it, if elsewhere, and VIEW_WORK takes the sessions.
+# With VIEW_AGAINST, the work folder of another build's read-back, the finished read-back in VIEW_WORK
+# is compared with it instead: pins and sizes of every level's LEF, and view timing and clock latency.
 VIEW_BUILD ?= build/flow/lfib_top
 .PHONY: view-readback
 view-readback:
 	@env $(call flow_environment,lfib_top) python3 $(CHECKS_ROOT)/scripts/view_readback.py $(VIEW_BUILD) \
-	  $(if $(VIEW_PARTITIONS),--partitions $(VIEW_PARTITIONS)) $(if $(VIEW_WORK),--work $(VIEW_WORK))
+	  $(if $(VIEW_PARTITIONS),--partitions $(VIEW_PARTITIONS)) $(if $(VIEW_WORK),--work $(VIEW_WORK)) \
+	  $(if $(VIEW_AGAINST),--against $(VIEW_AGAINST))
 
 # power by level, group, unit, threshold voltage class and clock, from each level's sign-off run and final netlist
 # POWER_SIGNOFF is the folder of the sign-off runs, POWER_FLOW that of the builds.

@@ -19,6 +19,9 @@ flow_update=$!
 ( make --no-print-directory FLOW_THREADS=2 flow-lfib_top-1_synth > build/ci/flow_top.log 2>&1; echo $? > build/ci/flow_top.rc ) &
 flow_top=$!
 
+# clock gate enables, which the testbench cannot see
+step gate_enables make --no-print-directory gate-enables
+
 # sign-off function checks
 step signoff_top signoff run signoff/lfib_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 step signoff_lane signoff run signoff/lfib_lane.toml -j 4 --only lock,design,bench --out build/ci/signoff_lane

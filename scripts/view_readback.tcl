@@ -69,12 +69,13 @@ switch $step {
 
   view_pins {
     # the LEF view as a macro in a stand-in chip, placed away from the chip's origin
+    set level [expr {[info exists ::env(READBACK_LEVEL)] ? $::env(READBACK_LEVEL) : "lfib_top"}]
     read_lef [need $::env(TECH_LEF_FILE)]
-    read_lef [need $build/abstract/lfib_top.lef]
+    read_lef [need $build/abstract/$level.lef]
     set db [ord::get_db]
-    set master [$db findMaster lfib_top]
+    set master [$db findMaster $level]
     if {$master eq "NULL"} {
-      fail "$build/abstract/lfib_top.lef has no macro lfib_top"
+      fail "$build/abstract/$level.lef has no macro $level"
     }
     set width [$master getWidth]
     set height [$master getHeight]

@@ -97,3 +97,9 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = ["clk"]
 driver = "BUFx4_ASAP7_75t_R"
+
+# power at TT on the workload: release 1.1 took 58.5 mW, of which the SRAM gates were estimated to save 21.1 mW
+# (record p01); the goal keeps 2.4 mW for the gates and their buffers
+[[goal]]
+figure = "power_mw"
+max = 40.0

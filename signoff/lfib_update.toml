@@ -117,3 +117,9 @@ reason = "the command payload is loaded only when a request starts and held whil
 scheme = "qualified"
 from = ["u_command_port.answer_rdata", "u_command_port.answer_error"]
 reason = "the response payload is loaded only while the acknowledge is low and held until it drops; the hclk side reads it only with the acknowledge through u_acknowledge_sync"
+
+# power at TT on the workload: release 1.1 took 56.0 mW, of which the SRAM gates were estimated to save 23.5 mW
+# (record p01); the goal keeps 1.5 mW for the gates and their buffers
+[[goal]]
+figure = "power_mw"
+max = 34.0

@@ -10,12 +10,29 @@ set_wire_rc -clock -layer M5
 
 # SRAM clock pins
 # The tree builder would clock the SRAMs from a macro tree of their own, well ahead of the flops. Their clock pins
-# come off the net for the build and go onto the nearest leaf of the register tree after it.
+# come off the net for the build and go onto the nearest leaf of the register tree after it. An SRAM behind its own
+# clock gate takes the gate with it: the gate's clock pin comes off instead, since the builder otherwise delays
+# branches of the register tree to match the gate's empty subtree (34 delay buffers in a trial).
 set srams {}
+set gated_srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set iterm [$inst findITerm clk]
-    dict set srams $inst [[$iterm getNet] getName]
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] == 0} {
+      set gate ""
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          set gate [$driver getInst]
+        }
+      }
+      if {$gate eq "" || [llength [$net getITerms]] != 2} {
+        error "[$inst getName]: its clock net [$net getName] is neither the port's nor a clock gate's own"
+      }
+      dict set gated_srams $inst $gate
+      set iterm [$gate findITerm CLK]
+    }
+    dict set srams $inst [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
   }
 }
@@ -56,11 +73,12 @@ foreach net [get_nets -of_objects [all_registers -edge_triggered -clock_pins]] {
     }
   }
 }
-dict for {sram root} $srams {
+dict for {sram sink} $srams {
+  lassign $sink iterm root
   if {![dict exists $leaves $root]} {
     error "the tree of $root has no leaf that drives a register"
   }
-  set pin [[$sram findITerm clk] getBBox]
+  set pin [$iterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set nearest ""
@@ -72,8 +90,24 @@ dict for {sram root} $srams {
       set best $distance
     }
   }
-  [$sram findITerm clk] connect [$nearest getNet]
-  puts [format "%s clocked from %s of %s, %.1f um away" [$sram getName] [[$nearest getInst] getName] $root [microns $best]]
+  # A gate and the buffer behind it take about as long as a leaf buffer, so the gate hangs on the net ahead of the
+  # leaf, and the SRAM is clocked about when the leaf's registers are. On the leaf itself it came some 32 ps later at
+  # FF, and hold repair at the SRAM inputs ran out of buffers.
+  set net [$nearest getNet]
+  if {[dict exists $gated_srams $sram]} {
+    set net [[[$nearest getInst] findITerm A] getNet]
+  }
+  $iterm connect $net
+  puts [format "%s clocked from %s, %.1f um from the leaf %s of %s" [[$iterm getInst] getName] [$net getName] \
+    [microns $best] [[$nearest getInst] getName] $root]
+}
+
+# A clock gate of the smallest size would drive the SRAM's clock pin, some 25 fF, with a 160 ps edge, so a tree
+# buffer stands between them at the pin.
+dict for {sram gate} $gated_srams {
+  set pin [[$sram findITerm clk] getBBox]
+  insert_buffer -buffer_cell $::env(CLOCK_BUFFER) -load_pins [get_pins [$sram getName]/clk] \
+    -location [list [microns [$pin xMin]] [microns [$pin yMin]]] -buffer_name clock_macro_
 }
 
 detailed_placement

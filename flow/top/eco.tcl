@@ -46,67 +46,13 @@ partitions_as COVER
 global_route -start_incremental
 partitions_as BLOCK
 
-# clock leaves of the top's registers at both corners
-# The tree stage balances the leaves at FF, where the early ones get regular-threshold delay buffers that slow 2.0
-# times to SS, so on the extracted route of run r18 the leaves without them came 64 to 70 ps early at SS against
-# the 50 ps that sign-off allows a port register (19 to 22 ps early at FF). Each leaf more than 30 ps early at SS
-# gets the number of regular BUFx2 ahead of it, up to 3, that brings its registers nearest the mean of the top's
-# registers at both corners, but no more than 10 ps late at FF. Three buffers on the earliest leaves put them 12 ps
-# late at FF and called for more hold repair, while with 5 ps the reset synchronizer's leaf, 13.5 ps early at FF,
-# got one and its registers stayed 50.4 ps early at SS (run r19). The steps are those of the tree stage.
-# The buffers are inserted once the incremental global route has started, so that it routes their new nets. Inserted
-# before it, the net between the synchronizer's second delay buffer and its leaf got no route guides and was left
-# without wires (run r20).
-set leaves {}
-foreach pin [all_registers -clock_pins] {
-  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-    continue
-  }
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  if {[llength $driver] != 1} {
-    continue
-  }
-  set name [get_full_name $pin]
-  dict lappend leaves [get_full_name $driver] [list [pin_clock_arrival $name SS] [pin_clock_arrival $name FF]]
-}
-set mean_ss [mean_clock_arrival clk SS]
-set mean_ff [mean_clock_arrival clk FF]
-set leaf_buffers {}
-set report [open reports/eco_clock_leaves.txt w]
-dict for {driver arrivals} $leaves {
-  set lag_ss [expr {[tcl::mathop::+ {*}[lmap pair $arrivals {lindex $pair 0}]] / [llength $arrivals] - $mean_ss}]
-  set lag_ff [expr {[tcl::mathop::+ {*}[lmap pair $arrivals {lindex $pair 1}]] / [llength $arrivals] - $mean_ff}]
-  if {$lag_ss > -30.0} {
-    continue
-  }
-  set count 0
-  set worst [expr {max(abs($lag_ss), abs($lag_ff))}]
-  for {set trial 1} {$trial <= 3 && $lag_ff + 11.6 * $trial <= 10.0} {incr trial} {
-    set trial_worst [expr {max(abs($lag_ss + 23.6 * $trial), abs($lag_ff + 11.6 * $trial))}]
-    if {$trial_worst < $worst} {
-      set count $trial
-      set worst $trial_worst
-    }
-  }
-  puts $report [format "%-40s SS %+.1f ps, FF %+.1f ps, %d buffers" $driver $lag_ss $lag_ff $count]
-  set cell [get_cells -of_objects [get_pins $driver]]
-  set input [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
-  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    lappend leaf_buffers [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $input \
-      -location [list [microns $x] [microns $y]] -buffer_name clock_leaf_corner_]]
-  }
-}
-close $report
-puts "ECO: [llength $leaf_buffers] delay buffers ahead of [dict size $leaves] register leaves"
-
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 # Setup is mended by sizing and threshold swaps only, since a buffer that repair puts along a crossing would
 # stand over a partition.
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering
-# Routing the clock leaves' nets and the hold buffers again took up to 11.3 ps of hold from the header inputs
-# between this repair and the final extraction (run r19: +10.0 ps here, -0.9 ps final at hdr_in[0]), so the ECO
-# repairs hold 5 ps further than ECO_HOLD_MARGIN.
+# Routing the changed nets again took up to 11.3 ps of hold from the header inputs between this repair and the
+# final extraction (run r19: +10.0 ps here, -0.9 ps final at hdr_in[0]), so the ECO repairs hold 5 ps further than
+# ECO_HOLD_MARGIN. The clock tree is left as the tree stage built it.
 set cells [cell_names]
 repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN) + 5}] -max_buffer_percent 10
 place_hold_buffers $cells
@@ -169,9 +115,6 @@ foreach inst [$block getInsts] {
   }
 }
 lock_clock_tree
-foreach inst $leaf_buffers {
-  $inst setPlacementStatus PLACED
-}
 join_fences
 
 # Each new or resized cell must land within 10 um of where repair put it, since one pushed further would stand
@@ -187,9 +130,6 @@ foreach name [dict keys $changed] {
 detailed_placement -max_displacement {60 100}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
-}
-foreach inst $leaf_buffers {
-  $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 check_crossing_drivers 6.0

@@ -1,6 +1,6 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 
-read_db 5_4_eco_hold.odb
+read_db 5_4_eco.odb
 set block [ord::get_db_block]
 
 # threshold voltage swaps on the extracted ECO
@@ -12,14 +12,14 @@ set chooser [open swap_chooser.tcl w]
 puts $chooser {
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(TOP_FLOW)/corners.tcl
-read_corners 5_4_eco_hold
+read_corners 5_4_eco
 set block [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
-write_spef 5_4_eco_hold.spef
+write_spef 5_4_eco.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner 5_4_eco_hold.spef
+  read_spef -corner $corner 5_4_eco.spef
 }
 read_built_constraints
 set_dont_use $::env(DONT_USE_CELLS)

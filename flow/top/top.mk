@@ -15,7 +15,7 @@ TOP_GRID_SETTINGS = STRAP_PITCH_M7=10.8 STRAP_PITCH_M8=6 STRAP_PITCH_M9=6
 TOP_PLACE_SETTINGS = PLACE_DENSITY=0.55 SCAN_FIRST_CHAIN=11
 
 # clock tree
-TOP_CTS_SETTINGS = CLOCK_LEAD=0
+TOP_CTS_SETTINGS =
 
 # routing
 TOP_ROUTE_SETTINGS = ROUTE_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_ITERATIONS=64
@@ -106,13 +106,7 @@ $(eval $(call flow_stage,lfib_top,5_4_eco,5_3_detail_route,$(TOP_FLOW)/eco.tcl $
   $(FLOW_ROOT)/constraints/lfib_top.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS),5_4_eco.odb,\
   $(call top_stage,$(FLOW_SCRIPTS)/extract.tcl,SOURCE=5_3_detail_route) && $(call top_stage,$(TOP_FLOW)/eco.tcl)))
 
-# The hold ECO times the ECO's new clock leaf buffers on their routed wires, which the ECO itself could not.
-$(eval $(call flow_stage,lfib_top,5_4_eco_hold,5_4_eco,$(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/corners.tcl \
-  $(FLOW_SCRIPTS)/extract.tcl $(FLOW_ROOT)/constraints/lfib_top.sdc,$(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS),\
-  5_4_eco_hold.odb,\
-  $(call top_stage,$(FLOW_SCRIPTS)/extract.tcl,SOURCE=5_4_eco,_5_4_eco) && $(call top_stage,$(TOP_FLOW)/eco_hold.tcl)))
-
-$(eval $(call flow_stage,lfib_top,5_5_fill,5_4_eco_hold,$(TOP_FLOW)/fill.tcl,,5_5_fill.odb,\
+$(eval $(call flow_stage,lfib_top,5_5_fill,5_4_eco,$(TOP_FLOW)/fill.tcl,,5_5_fill.odb,\
   $(call top_stage,$(TOP_FLOW)/fill.tcl)))
 
 $(eval $(call flow_stage,lfib_top,6_final,5_5_fill,$(TOP_FLOW)/final.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/layout_picture.py \
