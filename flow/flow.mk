@@ -152,10 +152,11 @@ $(call flow_stage,$(1),5_2_route_detail,5_1_route_global,$(FLOW_SCRIPTS)/route_d
   $(FLOW_SCRIPTS)/load.tcl,$(ROUTE_SETTINGS),5_2_route_detail.odb,\
   $(call openroad_stage,$(1),route_detail))
 
-$(call flow_stage,$(1),5_3_route_repair,5_2_route_detail,$(FLOW_SCRIPTS)/route_repair.tcl $(FLOW_SCRIPTS)/vt_swap.tcl \
+$(call flow_stage,$(1),5_3_route_repair,5_2_route_detail,$(FLOW_SCRIPTS)/route_fix.tcl $(FLOW_SCRIPTS)/route_repair.tcl $(FLOW_SCRIPTS)/vt_swap.tcl \
   $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_ROOT)/constraints/$(1).sdc,\
   $(ROUTE_SETTINGS) $(CTS_SETTINGS) $(REPAIR_SETTINGS),5_3_route_repair.odb,\
-  $(call openroad_stage,$(1),extract,SOURCE=5_2_route_detail) && $(call openroad_stage,$(1),route_repair) && \
+  $(call openroad_stage,$(1),route_fix) && \
+  $(call openroad_stage,$(1),extract,SOURCE=5_2_route_fixed) && $(call openroad_stage,$(1),route_repair) && \
   $(call openroad_stage,$(1),vt_swap))
 
 $(call flow_stage,$(1),5_4_fill,5_3_route_repair,$(FLOW_SCRIPTS)/fill.tcl $(FLOW_SCRIPTS)/load.tcl,$(FILL_SETTINGS),5_4_fill.odb,\

@@ -482,3 +482,24 @@ Figures that rest on the typical-only SRAM views are estimates.
      -
      -
      - 305.43 mW, of it 142.5 mW fixed SRAM power, 127.0 mW the SRAMs' views and 35.9 mW cells (estimates)
+   * - p02
+     - lfib_lane, lfib_update
+     - SRAM clock gates; tree stage trials a to c (key register's gate dropped, gate hung ahead of the leaf); hold repair by threshold swap; route fix of the lane's one router marker
+     - sign-off
+     - +49.8 (lane), +148.1 (update)
+     - 0
+     - +1.8 (lane), -1.0 then +3.3 in the flow (update)
+     - 0
+     - 1 marker (lane)
+     - lane 37.31 mW, update 32.41 mW (estimates); update mutants 25 of 30 before the extra bench
+   * - p03
+     - lfib_top
+     - designed clock trunk, trials t1 to t4 on the placed top of run c01
+     - tree stage
+     - +81.3
+     - 0
+     - +5.0 (FF)
+     -
+     -
+     - top's registers 361.3 to 372.5 ps at SS, 173 clock cells against 784
+

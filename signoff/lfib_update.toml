@@ -123,3 +123,26 @@ reason = "the response payload is loaded only while the acknowledge is low and h
 [[goal]]
 figure = "power_mw"
 max = 34.0
+
+# The testbench misses a stuck bit on the write data into a shadow bank, which SEC-DED corrects on every read, so
+# only the corrected count shows it. This bench stores every codeword bit of every shadow bank as 1 and as 0, scrubs
+# and requires the counts to stay 0.
+[[extra_bench]]
+top = "lfib_shadow_tb"
+files = [
+  "rtl/lfib_crc_hash.sv",
+  "rtl/lfib_member_index.sv",
+  "rtl/lfib_range_check.sv",
+  "rtl/lfib_write_buffer.sv",
+  "rtl/lfib_table_clear.sv",
+  "rtl/lfib_lane.sv",
+  "rtl/lfib_header_stage.sv",
+  "rtl/lfib_broadcast_stage.sv",
+  "rtl/lfib_top.sv",
+  "tb/models/fakeram7_256x32.sv",
+  "tb/models/fakeram_256x64.sv",
+  "tb/models/fakeram7_256x34.sv",
+  "tb/models/ICGx1_ASAP7_75t_R.sv",
+  "tests/shadow/lfib_shadow_tb.sv",
+]
+plusargs = [""]

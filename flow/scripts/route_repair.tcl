@@ -1,10 +1,10 @@
 source $::env(FLOW_SCRIPTS)/corners.tcl
 
-read_corners 5_2_route_detail
+read_corners 5_2_route_fixed
 set block [ord::get_db_block]
 
 foreach corner {slow fast} {
-  read_spef -corner $corner 5_2_route_detail.spef
+  read_spef -corner $corner 5_2_route_fixed.spef
 }
 read_built_constraints
 set_dont_use $::env(DONT_USE_CELLS)

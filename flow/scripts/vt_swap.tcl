@@ -1,6 +1,6 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 
-read_db 5_2_route_detail.odb
+read_db 5_2_route_fixed.odb
 set block [ord::get_db_block]
 
 # swaps chosen by the repair on the routed wires
