@@ -3,18 +3,18 @@ lfib_lane,bench_cycles,9870
 lfib_lane,bench_lookup_latency_cycles,12
 lfib_lane,bench_lookups_per_cycle,4
 lfib_lane,bench_lookups_per_cycle_updating,3.9683
-lfib_lane,cell_area_um2,2270.47
+lfib_lane,cell_area_um2,2270.79
 lfib_lane,core_area_um2,11809.8
 lfib_lane,die_area_um2,12859.8
 lfib_lane,excepted_endpoints,0
 lfib_lane,exceptions,2
-lfib_lane,hold_slack_ns,0.003028
+lfib_lane,hold_slack_ns,0.00167
 lfib_lane,period_ns,1
-lfib_lane,power_mw,58.4859
-lfib_lane,setup_slack_ns,0.020075
-lfib_lane,synth_cells,10806
-lfib_lane,timed_endpoints,11543
-lfib_lane,wire_length_um,129877
+lfib_lane,power_mw,37.3064
+lfib_lane,setup_slack_ns,0.050475
+lfib_lane,synth_cells,10812
+lfib_lane,timed_endpoints,11053
+lfib_lane,wire_length_um,129092
 lfib_lane-eco1,bench_cycles,9870
 lfib_lane-eco1,bench_lookup_latency_cycles,12
 lfib_lane-eco1,bench_lookups_per_cycle,4
@@ -69,16 +69,16 @@ lfib_update,bench_cycles,9870
 lfib_update,bench_lookup_latency_cycles,12
 lfib_update,bench_lookups_per_cycle,4
 lfib_update,bench_lookups_per_cycle_updating,3.9683
-lfib_update,cell_area_um2,889.118
+lfib_update,cell_area_um2,884.933
 lfib_update,core_area_um2,9987.3
 lfib_update,die_area_um2,10990.6
 lfib_update,excepted_endpoints,340
 lfib_update,exceptions,10
-lfib_update,hold_slack_ns,0.00563
+lfib_update,hold_slack_ns,0.003251
 lfib_update,max_delays_ns,1
 lfib_update,period_ns,1
-lfib_update,power_mw,55.9566
-lfib_update,setup_slack_ns,0.219311
-lfib_update,synth_cells,5822
-lfib_update,timed_endpoints,4771
-lfib_update,wire_length_um,62442
+lfib_update,power_mw,32.406
+lfib_update,setup_slack_ns,0.14813
+lfib_update,synth_cells,5831
+lfib_update,timed_endpoints,4281
+lfib_update,wire_length_um,62354.9

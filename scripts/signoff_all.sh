@@ -30,5 +30,8 @@ step clock_slew make --no-print-directory clock-slew
 step scan_shift make --no-print-directory scan-shift
 step four_state make --no-print-directory four-state
 step slvt_share make --no-print-directory slvt-share
+step clock_table make --no-print-directory clock-table
+step power_breakdown make --no-print-directory power-breakdown
+step gate_enables make --no-print-directory gate-enables
 
 finish
