@@ -124,6 +124,32 @@ configurations `lfib_lane-eco1` and `lfib_top-eco1`, `make eco1` and
 layout of these sources has been signed off yet: the signed-off layouts
 are those of releases 1.0 and 1.1.
 
+## Release 1.2 (in progress): power recovery
+
+Release 1.2 is to be a drop-in replacement for release 1.1 that takes at
+least 10% off the 162.9 mW that release 1.1 spends beyond its SRAMs' fixed
+142.5 mW, with a designed top clock. Function, ports and their cycle
+behaviour, latency, throughput, outline, pins, port budgets and the
+partitions' frozen constraint sets are those of release 1.1.
+
+- Breakdown (record p01): of the 162.9 mW, 127.0 mW is the SRAMs' own
+  timing views, which charge 1.345 pJ on every clock edge whether the
+  macro is enabled or not; a lane's banks are enabled in 5 to 26% of
+  cycles, the update partition's in about 3%. The cells take 35.9 mW.
+- Each SRAM wrapper now clocks its macro through a clock gate on its chip
+  enable (specification, section Clocks). `make gate-enables` checks each
+  gate against the chip enable and fails with the gate forced open.
+- The top's `clk` is a designed trunk, balanced by construction with
+  delays designed at its branch roots, and no clock cell is added after
+  routing (specification, section Clock distribution; record p03).
+- The partitions of this build are signed off (record p02): `lfib_lane`
+  SIGNOFF PASS with 37.31 mW against 58.49 mW, setup +50.5 ps and hold
+  +1.7 ps; `lfib_update` SIGNOFF PASS with 32.41 mW against 55.96 mW,
+  setup +148.1 ps and hold +3.3 ps (estimates, typical-only SRAM views).
+- The top is being built on them (run p04). Release 1.2 is not yet
+  stated: it needs the top signed off, flat timing and the own checks, a
+  `make signoff` from a clean checkout and the release runs.
+
 ## Earlier releases
 
 Releases 1.0 and 1.1 stay rebuildable from their commits:
