@@ -502,4 +502,14 @@ Figures that rest on the typical-only SRAM views are estimates.
      -
      -
      - top's registers 361.3 to 372.5 ps at SS, 173 clock cells against 784
+   * - p04
+     - lfib_top
+     - the top on the partitions of p02 with the designed trunk; no hold ECO stage
+     - sign-off
+     - +126.8
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, recorded; 195.99 mW (estimate); port register skew 7.1 ps at SS; flat timing met in both modes
 

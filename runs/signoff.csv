@@ -35,19 +35,19 @@ lfib_top,bench_cycles,9870
 lfib_top,bench_lookup_latency_cycles,12
 lfib_top,bench_lookups_per_cycle,4
 lfib_top,bench_lookups_per_cycle_updating,3.9683
-lfib_top,cell_area_um2,1365.5
+lfib_top,cell_area_um2,1284.54
 lfib_top,core_area_um2,75184
 lfib_top,die_area_um2,75506.6
 lfib_top,excepted_endpoints,4
 lfib_top,exceptions,6
-lfib_top,hold_slack_ns,0.011864
+lfib_top,hold_slack_ns,0.008359
 lfib_top,max_delays_ns,1
 lfib_top,period_ns,1
-lfib_top,power_mw,305.426
-lfib_top,setup_slack_ns,0.137426
+lfib_top,power_mw,195.993
+lfib_top,setup_slack_ns,0.126776
 lfib_top,synth_cells,2951
 lfib_top,timed_endpoints,11236
-lfib_top,wire_length_um,328775
+lfib_top,wire_length_um,325649
 lfib_top-eco1,bench_cycles,9870
 lfib_top-eco1,bench_lookup_latency_cycles,12
 lfib_top-eco1,bench_lookups_per_cycle,4

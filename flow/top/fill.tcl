@@ -59,6 +59,43 @@ while {[gets $report line] >= 0} {
   }
 }
 close $report
+
+# hold: a path that misses hold at FF on the extracted ECO takes the slower twin of one of its cells in each pass,
+# nearest the capture end first, where the cell keeps 30 ps of setup slack. Clock cells and the drivers of the
+# repeater plan keep their flavors. The ECO's hold buffers, moved beside their loads after its repair, left one
+# path at -6.8 ps by its estimates in run p04.
+set fixed_cells {}
+foreach name [crossing_driver_names] {
+  dict set fixed_cells $name 1
+}
+set slower {SL L L R}
+set hold_swaps 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set changed 0
+  foreach path [find_timing_paths -path_delay min -corner FF -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base flavor] || ![dict exists $slower $flavor]
+          || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] || [dict exists $fixed_cells [get_full_name $cell]]
+          || [string match clock_* [get_full_name $cell]] || [get_property $pin slack_max] < 30.0} {
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */$base[dict get $slower $flavor]] 0]
+      incr changed
+      break
+    }
+  }
+  incr hold_swaps $changed
+  if {$changed == 0} {
+    break
+  }
+}
+puts "$hold_swaps cells swapped to a slower twin for hold"
 report_stage swaps_after
 
 set swaps [open reports/fill_swaps.txt w]
