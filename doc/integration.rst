@@ -27,6 +27,58 @@ and drop. Its views are written to ``build/handoff/1.1`` by ``make
 handoff``, and the lanes' abstract differs from release 1.0 in its
 obstructions and in listing the supply pins first.
 
+Release 1.2 candidate
+=====================
+
+The build of runs p02 and p04 is the candidate for release 1.2, a drop-in
+replacement for release 1.1 with less power and a designed top clock. It
+is signed off level by level (``signoff run --record``, SIGNOFF PASS at
+every level) and passes flat timing in both modes; the rebuild from a clean
+checkout and the release runs are still to be run. Its ports, pins,
+outline, port budgets and frozen constraint sets are those of release 1.1.
+For chip integration it changes the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or figure
+     - 1.1
+     - 1.2 candidate
+     - What integration redoes
+   * - LEF of the top (pins, size)
+     - 2,954 pins, 416.772 x 181.170 um
+     - every pin equal, obstructions differ
+     - nothing
+   * - ``lfib_top_CORNER.clock`` (SS / TT / FF)
+     - 507.53 / 381.70 / 306.45 ps
+     - 314.30 / 234.00 / 187.74 ps
+     - the chip's tree must place the block's pin 193, 148 and 119 ps
+       later against the chip's own registers than for release 1.1
+   * - Liberty views
+     - run e03
+     - run p04
+     - re-time the chip with the new views
+   * - power at TT on the workload (estimate)
+     - 305.4 mW
+     - 196.0 mW
+     - the chip's power map and drop analysis
+   * - top grid drop, VDD / VSS
+     - 1.67% / 1.52%
+     - 1.29% / 1.14%
+     - nothing
+
+Through the views, each port group's worst slack at SS changes by at most
+57.7 ps of setup (``hdr_in``, +57.7 ps) and 57.1 ps of hold (results,
++57.1 ps); the groups that lose slack are the request ready outputs (-26.6
+ps of setup), ``scan_out[10:8]`` (-40.4 ps) and, in hold, the request
+inputs (-35.2 ps) and ``hdr_in`` (-39.3 ps), since the top's registers now
+sit some 190 ps earlier against the pin at SS. Every group keeps at least
++93.4 ps of setup and +57.4 ps of hold at SS through the view (``make
+view-readback`` with ``VIEW_AGAINST``, run p04 against release 1.1). The
+budgets themselves are unchanged, so a chip that met them for release 1.1
+meets them for release 1.2 once its clock to the block follows the new
+latency.
+
 The layouts are those of run c01, which rebuilt every level from a fresh
 clone with ``make signoff`` at the pinned thread counts. Its partitions are
 byte for byte those of runs s03 and s04, and the top's route up to its

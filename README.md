@@ -124,31 +124,60 @@ configurations `lfib_lane-eco1` and `lfib_top-eco1`, `make eco1` and
 layout of these sources has been signed off yet: the signed-off layouts
 are those of releases 1.0 and 1.1.
 
-## Release 1.2 (in progress): power recovery
+## Release 1.2 candidate: power recovery
 
 Release 1.2 is to be a drop-in replacement for release 1.1 that takes at
 least 10% off the 162.9 mW that release 1.1 spends beyond its SRAMs' fixed
 142.5 mW, with a designed top clock. Function, ports and their cycle
 behaviour, latency, throughput, outline, pins, port budgets and the
-partitions' frozen constraint sets are those of release 1.1.
+partitions' frozen constraint sets are those of release 1.1, and `tb/` is
+the locked testbench.
 
-- Breakdown (record p01): of the 162.9 mW, 127.0 mW is the SRAMs' own
+- Breakdown (record p01): of the 162.9 mW, 127.0 mW was the SRAMs' own
   timing views, which charge 1.345 pJ on every clock edge whether the
   macro is enabled or not; a lane's banks are enabled in 5 to 26% of
-  cycles, the update partition's in about 3%. The cells take 35.9 mW.
+  cycles on the workload, the update partition's in about 3%. The cells
+  took 35.9 mW.
 - Each SRAM wrapper now clocks its macro through a clock gate on its chip
   enable (specification, section Clocks). `make gate-enables` checks each
-  gate against the chip enable and fails with the gate forced open.
-- The top's `clk` is a designed trunk, balanced by construction with
-  delays designed at its branch roots, and no clock cell is added after
-  routing (specification, section Clock distribution; record p03).
-- The partitions of this build are signed off (record p02): `lfib_lane`
-  SIGNOFF PASS with 37.31 mW against 58.49 mW, setup +50.5 ps and hold
-  +1.7 ps; `lfib_update` SIGNOFF PASS with 32.41 mW against 55.96 mW,
-  setup +148.1 ps and hold +3.3 ps (estimates, typical-only SRAM views).
-- The top is being built on them (run p04). Release 1.2 is not yet
-  stated: it needs the top signed off, flat timing and the own checks, a
-  `make signoff` from a clean checkout and the release runs.
+  gate against the chip enable and fails with the gate forced open. A gate
+  on the lane's 320-bit key register was tried and dropped (record p02).
+- The top's `clk` is a designed trunk in the south margin, binary trees
+  of equal arms for the four lanes and the four channels, with delays
+  designed at branch roots and channel feet in the tree stage; no clock
+  cell is added after routing, and the hold ECO stage is gone
+  (specification, section Clock distribution; records p03 and p04).
+
+The candidate is the build of runs p02 and p04, from commit 8cd5b34 with
+the fill stage of commit 9bd9cde. `signoff run --record` gives SIGNOFF PASS
+for `lfib_lane` (28 checks), `lfib_update` (28) and `lfib_top` (29), and
+flat timing passes in both modes. Release 1.2 is not stated yet: the
+`make signoff` from a clean checkout and the release runs on it are still
+to be run.
+
+| Figure (estimates where power or drop) | 1.1 | 1.2 candidate | Run |
+|---|---|---|---|
+| Power at TT on the workload, block | 305.43 mW | 195.99 mW | p01, p04 |
+| Beyond the SRAMs' fixed 142.5 mW | 162.93 mW | 53.49 mW (-67%) | p01, p04 |
+| Lane: power, SRAM views, cells' clock / registers / logic | 58.49, 25.41, 1.53 / 2.06 / 0.99 mW | 37.31, 4.29, 1.46 / 2.07 / 0.99 mW | p02 |
+| Update: power, SRAM views, cells' clock / registers / logic | 55.96, 25.38, 0.94 / 1.03 / 0.10 mW | 32.41, 1.92, 0.85 / 1.03 / 0.10 mW | p02 |
+| Top's own cells: power, clock / registers / logic | 15.53, 2.39 / 2.84 / 10.29 mW | 14.36, 1.40 / 2.83 / 10.13 mW | p04 |
+| Top clock insertion (mean, SS / TT / FF) | 524.5 / 392.5 / 313.7 ps | 322.0 / 239.1 / 191.4 ps | p04 |
+| Port register skew, SS / TT / FF (limit 50 ps) | 40.3 / 28.7 / 21.2 ps | 7.1 / 4.6 / 3.8 ps | p04 |
+| Top clock cells | 784 (526 leaf delay buffers, 41 more by the ECO) | 173, none added after routing | p04 |
+| Setup at SS / hold at FF, lane | +20.1 / +3.0 ps | +50.5 / +1.7 ps | p02 |
+| Setup at SS / hold at FF, update | +219.3 / +5.6 ps | +148.1 / +3.3 ps | p02 |
+| Setup at SS / hold at FF, top | +137.4 / +11.9 ps | +126.8 / +8.4 ps | p04 |
+| Flat timing, func (setup / hold) and shift | +20.1 / +5.6, +380.3 / +5.6 ps | +50.5 / +2.4, +567.9 / +7.5 ps | p04 |
+| Cells, cell area: lane, update, top's own | 14,347, 2,271.2; 6,459, 889.1; 12,034, 1,365.5 um² | 14,468, 2,270.8; 6,364, 884.9; 10,937, 1,284.5 um² | p02, p04 |
+| SLVT share: lane, update, top | 8.1%, 11.4%, 0.3% | 11.4%, 11.5%, 0.1% | p04 |
+| Static drop, top grid VDD / VSS | 1.67% / 1.52% | 1.29% / 1.14% | p04 |
+
+The drop-in check (`make view-readback VIEW_AGAINST=...`) finds every pin
+and the size of the top's, the lane's and the update partition's LEF
+views equal to release 1.1's; the top's clock latency views fell by 193,
+148 and 119 ps at SS, TT and FF, which chip integration must take into its
+clock tree (integration notes, section Release 1.2).
 
 ## Earlier releases
 
@@ -173,6 +202,7 @@ their dates, and every sign-off figure), not signed off again.
 | `tb/` | the self-checking top-level testbench and behavioural SRAM and clock-gate models, equal to the testbench that sign-off's lock holds |
 | `model/` | the Python reference model, its vector generator and checks, and the Murphi protocol models |
 | `tests/cases/` | vectors written by `model/gen_vectors.py` |
+| `tests/clock_gates/`, `tests/shadow/` | unit benches of the SRAM clock gates' enables, and the extra bench of the update partition's shadow tables |
 | `constraints/` | SDC for each level in the modes `func` and `shift` |
 | `flow/` | ORFS synthesis settings and the own OpenROAD stages of each level, and the scan scripts |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations of the three levels |
@@ -192,7 +222,7 @@ Debian's `rumur`. Everything else is in this repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run` calls it): model checks, vector check, `signoff run --only lock,design,bench` at every level with mutants at the top, the lane flow through global placement, `signoff run --early` on every level, and the floorplan and scan target check |
+| `make test` | what CI runs (`.ci/run` calls it): model checks, vector check, the clock gate benches, `signoff run --only lock,design,bench` at every level with mutants at the top, the lane flow through global placement, `signoff run --early` on every level, and the floorplan and scan target check |
 | `make -f mk/bench.mk bench` | all fifteen bench runs (sign-off runs the first twelve, the most that its configuration takes; `reset_sweep` and the two `power_on` runs are in `make bench` only) |
 | `make model` | the two Murphi models, outside CI |
 | `make mutant-proofs` | the SBY proofs that mutants 25 and 101 of the sign-off draw are equivalent under the stated conditions, each with a run that must fail (record m03), outside CI |
@@ -200,20 +230,43 @@ Debian's `rumur`. Everything else is in this repository.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` on each level (the partitions while the top is built) and the own checks |
 | `make compare-builds BEFORE=DIR` | another build's final layout files (SHA-256 without their dates of writing) and sign-off figures against this one's, level by level |
 | `make handoff` | the views for chip integration of this build in `build/handoff` (those of releases 1.0 and 1.1 at their commits) |
-| `make view-readback` | the top's LEF, Liberty and clock latency views read back in a stand-in chip and timed against the top's own layout (`VIEW_BUILD` and `VIEW_PARTITIONS` name another build) |
+| `make view-readback` | the top's LEF, Liberty and clock latency views read back in a stand-in chip and timed against the top's own layout (`VIEW_BUILD` and `VIEW_PARTITIONS` name another build); with `VIEW_AGAINST` set to another build's read-back folder, the drop-in comparison of pins and per-group slack |
+| `make gate-enables` | the unit benches of the SRAM clock gates, each also run with the gate forced open, which must fail (in CI) |
+| `make power-breakdown` | power by level, group, unit, threshold voltage class and clock from the sign-off runs and final netlists (`POWER_SIGNOFF`, `POWER_FLOW` name other builds) |
 | `make clock-table` | `clk` on the top's final layout at SS, TT and FF, one session a corner: the top's registers and each partition's registers against their mean |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
 ## Open items
 
-- Port register skew at SS has 9.7 ps of margin (40.3 ps against 50 ps,
-  run c01). The tree stage balances the top's leaves at FF, and the ECO
-  stage delays the leaves that lie early at SS with buffers chosen from
-  modeled delays, which it times without wires: the reset synchronizer's
-  leaf, fed across 154 um of wire, came 27 ps late at FF where the model
-  allowed 10 ps, and only the hold ECO that follows, timed on the routed
-  ECO, repairs the hold that this costs (record r21).
+- Release 1.2 is not stated: the candidate (runs p02 and p04) was built
+  stage by stage in one build folder, and `make signoff` from a clean
+  checkout has not been run on its commits, nor the release runs on such a
+  rebuild.
+- At a release the sign-off counts only the testbench in its mutant check,
+  and the locked testbench catches 25 of the 30 mutants that it draws over
+  the update partition's modules, against 26 required. The new survivor
+  holds one bit of the write data into a shadow bank, which SEC-DED
+  corrects on every read; the extra bench `tests/shadow` catches it and
+  every other stuck bit of the nine banks' write data, and counts in the
+  ordinary sign-off runs (record p02).
+- The top's tree stage balances the partitions against the channels on
+  placement estimates with every clock wire on M5. On the routed top of run
+  p04 the lanes' registers lie 27 to 32 ps behind the top's mean (update 4
+  to 11 ps), where the stage had them within 10 ps; flat timing passes with
+  it (record p04).
+- The tree stage writes its balance report on placement estimates only; on
+  the final layout `make clock-table` gives each partition and the spread
+  of the top's registers, not each channel (review row T11).
+- A clock gate on the lane's 320-bit key register, about 0.5 mW a lane, was
+  dropped: its tree lay late against the request inputs' frozen minimum
+  delay, and hold repair ran out of buffers (record p02). Repeater and hold
+  buffer sizing after routing (0.62 mW of hold buffers and 4.96 mW of
+  crossing repeaters at the top, mostly wire switching) was not pursued.
+- Port register skew at SS had 9.7 ps of margin in releases 1.0 and 1.1
+  (40.3 ps against 50 ps, run c01), from a stock tree balanced at FF and an
+  ECO after routing that delayed early leaves (record r21). The 1.2
+  candidate's designed trunk gives 7.1 ps (run p04).
 - The hold margin of 24 ps toward the partitions' outputs rests on one
   path, the update partition's `bc_data[33]` (record r18). The other
   outputs' view arcs have not been compared with their netlists.
@@ -258,7 +311,12 @@ Build results go to `build/`, which may be a link to a cache folder.
   input of the release 1.0 flow, constraints, RTL, testbench or sign-off
   configurations differs between commit e62ebfb and release 1.1 (`git diff
   e62ebfb` on those folders is empty).
-- The ECO and hold ECO stages each run the detailed router's first two
-  passes over the whole die, about 25 minutes each on 14 threads, so the
-  top takes about four hours from synthesis with other runs beside it
-  (record c01).
+- The ECO stage runs the detailed router's first passes over the whole
+  die again. In releases 1.0 and 1.1 a hold ECO stage did so once more,
+  and the top took about four hours from synthesis (record c01); in run
+  p04 the detailed route took 52 minutes and the top 100 minutes, with
+  the partitions' runs beside it for part of that time.
+- The lane's route fix step, which reroutes the nets of the detailed
+  route's last markers, ran the router's passes over the whole lane again
+  (26 minutes for one net, record p02), and changed the lane's views by up
+  to 0.1 ps.
