@@ -512,4 +512,34 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 0
      - SIGNOFF PASS, 29 checks, recorded; 195.99 mW (estimate); port register skew 7.1 ps at SS; flat timing met in both modes
+   * - s15
+     - lfib_lane
+     - release run (``--release``) on the candidate of run p02, before a clean rebuild
+     - sign-off
+     - +50.5
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, lock and record compared
+   * - s16
+     - lfib_update
+     - release run (``--release``) on the candidate of run p02, before a clean rebuild, run twice, the second time with the mutant check listed pending, which a release does not allow and ordinary runs refuse while the check passes
+     - sign-off
+     - +148.1
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF FAIL on mutants both times: 25 of 30 with the testbench alone, the extra bench not counted at a release; 28 checks passed
+   * - s17
+     - lfib_top
+     - release run (``--release``) on the candidate of run p04, before a clean rebuild
+     - sign-off
+     - +126.8
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks, lock and record compared
 

@@ -151,9 +151,13 @@ the locked testbench.
 The candidate is the build of runs p02 and p04, from commit 8cd5b34 with
 the fill stage of commit 9bd9cde. `signoff run --record` gives SIGNOFF PASS
 for `lfib_lane` (28 checks), `lfib_update` (28) and `lfib_top` (29), and
-flat timing passes in both modes. Release 1.2 is not stated yet: the
-`make signoff` from a clean checkout and the release runs on it are still
-to be run.
+flat timing passes in both modes. The release runs on the candidate
+(`signoff run --release`, runs s15 to s17) give SIGNOFF PASS for
+`lfib_lane` (29 checks) and `lfib_top` (30), and SIGNOFF FAIL for
+`lfib_update` on its mutant check alone: at a release only the testbench
+counts, and the locked testbench catches 25 of the 30 drawn mutants against
+26 required (open items). Release 1.2 is not stated: that check and a
+`make signoff` from a clean checkout stand between the candidate and it.
 
 | Figure (estimates where power or drop) | 1.1 | 1.2 candidate | Run |
 |---|---|---|---|
