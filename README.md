@@ -168,7 +168,7 @@ counts, and the locked testbench catches 25 of the 30 drawn mutants against
 | Top's own cells: power, clock / registers / logic | 15.53, 2.39 / 2.84 / 10.29 mW | 14.36, 1.40 / 2.83 / 10.13 mW | p04 |
 | Top clock insertion (mean, SS / TT / FF) | 524.5 / 392.5 / 313.7 ps | 322.0 / 239.1 / 191.4 ps | p04 |
 | Port register skew, SS / TT / FF (limit 50 ps) | 40.3 / 28.7 / 21.2 ps | 7.1 / 4.6 / 3.8 ps | p04 |
-| Top clock cells | 784 (526 leaf delay buffers, 41 more by the ECO) | 173, none added after routing | p04 |
+| Top clock cells | 784, among them 526 leaf delay buffers and 41 that the ECO added after routing | 173, none added after routing | p04 |
 | Setup at SS / hold at FF, lane | +20.1 / +3.0 ps | +50.5 / +1.7 ps | p02 |
 | Setup at SS / hold at FF, update | +219.3 / +5.6 ps | +148.1 / +3.3 ps | p02 |
 | Setup at SS / hold at FF, top | +137.4 / +11.9 ps | +126.8 / +8.4 ps | p04 |
