@@ -384,7 +384,7 @@ named as in ``make bench`` (``test=NAME``).
    * - T11
      - After routing no report gives the branches' arrivals. The balance report is written in the tree stage on placement estimates, and the final stage reports only ``report_clock_skew``, which sets the partitions' clock pins against the top's registers (258.4 ps of setup skew in the trial) and so shows nothing of the balance. A branch that routing moves shows only as port skew in sign-off or as slack.
      - low
-     - Open. ``make clock-table`` gives each partition's registers against the top's mean and the spread of the top's registers at SS, TT and FF on the final layout, one session a corner; a line per channel is not written.
+     - ``make clock-table`` now also writes a line for each channel and the west margin on the final layout, one session a corner. On run p04 the channels lie within 1.9 ps of the top's mean at SS, TT and FF, and the synchronizer within 7.2 ps.
      - The final stage's report.
    * - T12
      - The hold ECO stage is removed. It was added because the ECO timed its new clock leaf buffers without wires (run r21: the synchronizer's leaf came 27 ps late at FF, and hold missed by 13.8 ps into it and by up to 5.3 ps on three header inputs). The ECO now adds no clock cell, so the clock that its hold repair times stays as it is when the changed nets are routed again. What remains is the hold that routing the hold buffers again takes, which together with the clock leaves' nets came to up to 11.3 ps on the header inputs in run r19, against the 5 ps that the ECO repairs past ``ECO_HOLD_MARGIN``. No stage repairs hold after the ECO, and fill's threshold swaps, which only speed cells up, come after it. The first timing of the routed ECO is fill's ``reports/swaps_before.txt``.

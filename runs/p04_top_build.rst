@@ -90,7 +90,11 @@ the channels' side faster than the estimate (the top's mean fell from 367.5
 to 322.0 ps at SS) more than the lanes' pin arms (from 182 to 161 ps),
 since the stage estimates every clock wire on M5, while the risers to the
 channels' taps and the taps' trees run on M6 and M7 as well. Flat timing
-passes with this offset, so no branch delay was changed. The lanes' outputs
+passes with this offset, so no branch delay was changed. The top's own
+groups keep the balance of the tree stage: each channel lies within 1.9 ps
+of the top's mean at SS and 1.1 ps at TT and FF, and the synchronizer 7.2,
+1.3 and 2.4 ps early or late (``make clock-table``, which writes a line per
+group since this run). The lanes' outputs
 into channel registers gain hold from it, and the channel registers' paths
 into the lanes lose it; none of those comes below the 2.4 ps that flat
 timing finds inside the lanes.

@@ -30,9 +30,42 @@ if {![llength $arrivals]} {
   error "clock_table: no register of the top's own was timed"
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# the top's registers by channel, west to east, and those more than 20 um from every channel (the west margin)
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions $inst
+  }
+}
+set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
+set channel_x {}
+for {set index 0} {$index + 1 < [llength $partitions]} {incr index} {
+  lappend channel_x [expr {([[[lindex $partitions $index] getBBox] xMax] + [[[lindex $partitions [expr {$index + 1}]] getBBox] xMin]) / 2}]
+}
+set groups {}
+dict for {pin corners} $pins {
+  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set nearest 0
+  for {set index 1} {$index < [llength $channel_x]} {incr index} {
+    if {abs($x - [lindex $channel_x $index]) < abs($x - [lindex $channel_x $nearest])} {
+      set nearest $index
+    }
+  }
+  set group [expr {abs($x - [lindex $channel_x $nearest]) > 20000 ? "west margin" : "channel $nearest"}]
+  dict lappend groups $group [sta::time_sta_ui [dict get $corners $corner]]
+}
 puts [format "%s top registers %d, mean %.1f ps, earliest %.1f ps, latest %.1f ps, skew %.1f ps; sign-off's mean %.1f ps" \
   $corner [llength $arrivals] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
   [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] [mean_clock_arrival clk]]
+
+foreach group [lsort [dict keys $groups]] {
+  set times [dict get $groups $group]
+  puts [format "%s %-12s registers %d, mean %.1f ps, %+.1f ps from the top's mean, earliest %.1f ps, latest %.1f ps" \
+    $corner $group [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
 
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![[$inst getMaster] isBlock]} {

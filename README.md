@@ -259,9 +259,6 @@ Build results go to `build/`, which may be a link to a cache folder.
   p04 the lanes' registers lie 27 to 32 ps behind the top's mean (update 4
   to 11 ps), where the stage had them within 10 ps; flat timing passes with
   it (record p04).
-- The tree stage writes its balance report on placement estimates only; on
-  the final layout `make clock-table` gives each partition and the spread
-  of the top's registers, not each channel (review row T11).
 - A clock gate on the lane's 320-bit key register, about 0.5 mW a lane, was
   dropped: its tree lay late against the request inputs' frozen minimum
   delay, and hold repair ran out of buffers (record p02). Repeater and hold
