@@ -10,6 +10,16 @@ import lfib_model as m
 
 SEED = 0x1F1B
 REQUEST_COUNT = 3200
+
+# scrub window after the table writes (see scrub_window)
+SCRUB_SEED = 0x5C2B
+SCRUB_INTERVAL = 64
+SCRUB_PADDING = 12
+SCRUB_TARGET = 0
+SCRUB_TARGET_BITS = (3, 18)
+SCRUB_MARKER = 12
+SCRUB_MARKER_BIT = 4
+SCRUB_REQUESTS = 8
 OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 rng = random.Random(SEED)
@@ -115,6 +125,54 @@ def injection_for(kind, table, index, pairs):
         first, second = pairs[-1 - index]
         return (m.INJECT_LANES | m.INJECT_SHADOW, 1 << first | 1 << second)
     return None
+
+
+def scrub_window(writes, model, descriptors, kinds):
+    """Scrub runs for a short window after the table writes and leaves every lane copy as the writes left it.
+
+    The window carries two entries. Descriptor SCRUB_TARGET lies in shadow bank 0 and is written with a double
+    error at codeword bits 3 and 18, in the shadow and in the lanes, over a codeword whose bit 18 is 0. The walk
+    starts at descriptor 0 and SCRUB_INTERVAL cycles after the enable, so the window's first step decodes that word
+    as uncorrectable and broadcasts nothing: lookups of the entry keep exception 5. A shadow bank that loses bit 18 of
+    its write data stores a single error instead, which the step corrects and broadcasts, repairing the lane copies.
+    Descriptor SCRUB_MARKER holds a single error in the lane copies alone. The window ends SCRUB_PADDING register
+    writes after the enable, long before the walk at SCRUB_INTERVAL reaches the marker, so lookups of the marker stay
+    corrected. A walk that runs faster than SCRUB_INTERVAL reaches the marker and repairs it. Every descriptor between
+    the two is neutral: scrub would rebroadcast what the lanes hold, or nothing.
+    Returns the window's requests as (fec, key, purpose)."""
+    window_rng = random.Random(SCRUB_SEED)
+    for fec in range(SCRUB_MARKER + 1):
+        if fec in (SCRUB_TARGET, SCRUB_MARKER):
+            assert kinds[fec] == "normal", f"descriptor {fec} is {kinds[fec]}"
+            continue
+        shadow = m.decode(m.DESCRIPTOR, model.shadow[m.DESCRIPTOR][fec])
+        assert shadow.uncorrectable or m.encode(m.DESCRIPTOR, shadow.data) == model.lanes[m.DESCRIPTOR][fec], \
+            f"scrub would change the lane copy of descriptor {fec}"
+    assert SCRUB_TARGET % 4 == 0 and SCRUB_TARGET == 0
+
+    target = descriptors[SCRUB_TARGET]
+    data = m.descriptor_data(target.valid, target.base, target.count_minus_one)
+    assert not (m.encode(m.DESCRIPTOR, data) >> SCRUB_TARGET_BITS[1]) & 1
+    writes.inject(m.INJECT_LANES | m.INJECT_SHADOW, sum(1 << bit for bit in SCRUB_TARGET_BITS))
+    writes.put(m.DESCRIPTOR_BASE + 4 * SCRUB_TARGET, data)
+
+    marker = descriptors[SCRUB_MARKER]
+    writes.inject(m.INJECT_LANES, 1 << SCRUB_MARKER_BIT)
+    writes.put(m.DESCRIPTOR_BASE + 4 * SCRUB_MARKER, m.descriptor_data(marker.valid, marker.base, marker.count_minus_one))
+
+    # the interval is written before the enable, so a control write that also set the interval would show
+    writes.put(m.SCRUB_INTERVAL, SCRUB_INTERVAL)
+    writes.put(m.CONTROL, 1)
+    for _ in range(SCRUB_PADDING):
+        writes.put(m.INJECT_MASK_LOW, 0)
+    writes.put(m.CONTROL, 0)
+    model.scrub_step(m.DESCRIPTOR, SCRUB_TARGET)
+
+    requests = []
+    for _ in range(SCRUB_REQUESTS):
+        requests.append((SCRUB_TARGET, window_rng.getrandbits(320), "scrub_target"))
+        requests.append((SCRUB_MARKER, window_rng.getrandbits(320), "scrub_marker"))
+    return requests
 
 
 def number_kinds(kinds):
@@ -314,6 +372,8 @@ def main(output):
         if kind == "repaired":
             writes.descriptor(fec, data)
 
+    window_requests = scrub_window(writes, model, descriptors, descriptor_kinds)
+
     # groups that reach each member through a clean descriptor
     clean_kinds = ("normal", "shadow", "repaired", "replaced")
     covering = collections.defaultdict(list)
@@ -396,6 +456,7 @@ def main(output):
     while len(requests) < REQUEST_COUNT:
         requests.append((rng.randrange(1024), rng.getrandbits(320), "random"))
     rng.shuffle(requests)
+    requests += window_requests
 
     # expected results
     request_lines = []
@@ -429,6 +490,8 @@ def main(output):
     for name, (exception, corrected, push) in null_expected.items():
         assert set(purposes["outcome_" + name]) == {(exception, corrected)}, name
         assert pushes["outcome_" + name] == {push}, name
+    assert set(purposes["scrub_target"]) == {(5, 0)}
+    assert all(corrected == 1 for _, corrected in purposes["scrub_marker"])
     for code in range(8):
         assert statistics[code] >= 20, f"exception {code} has {statistics[code]} requests"
 
