@@ -124,9 +124,9 @@ reason = "the response payload is loaded only while the acknowledge is low and h
 figure = "power_mw"
 max = 34.0
 
-# The testbench misses a stuck bit on the write data into a shadow bank, which SEC-DED corrects on every read, so
-# only the corrected count shows it. This bench stores every codeword bit of every shadow bank as 1 and as 0, scrubs
-# and requires the counts to stay 0.
+# A stuck bit on the write data into a shadow bank is corrected by SEC-DED on every read, so mostly only the corrected
+# count shows it. The testbench sees one such bit, bit 18 of shadow bank 0, through the vectors' scrub window; this
+# bench stores every codeword bit of every shadow bank as 1 and as 0, scrubs and requires the counts to stay 0.
 [[extra_bench]]
 top = "lfib_shadow_tb"
 files = [
