@@ -542,4 +542,14 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 0
      - SIGNOFF PASS, 30 checks, lock and record compared
+   * - s18
+     - lfib_update
+     - release run (``--release``) on the candidate of run p02, with the vectors' scrub window of record m04 (commit e8f31b3), before a clean rebuild
+     - sign-off
+     - +148.1
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, lock and record compared; mutants 27 of 30 and 18 of 20 with the testbench alone
 

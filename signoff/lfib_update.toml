@@ -126,7 +126,9 @@ max = 34.0
 
 # A stuck bit on the write data into a shadow bank is corrected by SEC-DED on every read, so mostly only the corrected
 # count shows it. The testbench sees one such bit, bit 18 of shadow bank 0, through the vectors' scrub window; this
-# bench stores every codeword bit of every shadow bank as 1 and as 0, scrubs and requires the counts to stay 0.
+# bench stores every codeword bit of every shadow bank as 1 and as 0, scrubs and requires the counts to stay 0. It
+# also plants a single error in the shadow at every codeword bit of each table, which a read must correct and a scrub
+# pass count, and checks the broadcast fences while scrub steps and writes contend.
 [[extra_bench]]
 top = "lfib_shadow_tb"
 files = [

@@ -1,5 +1,11 @@
 `timescale 1ns/1ps
 
+// Extra bench of the update partition's shadow tables, run by the sign-off beside the testbench.
+// 1. Every codeword bit of every shadow bank is stored as 1 and as 0, read back and scrubbed: the error counts stay 0.
+// 2. A single error planted in the shadow at every codeword bit of each table reads back corrected, and one scrub
+//    pass counts each once.
+// 3. A scrub pass at interval 1 with member and range writes beside it: the broadcast fences hold at the update
+//    partition's output, and are met at their first allowed cycle.
 module lfib_shadow_tb;
   import lfib_pkg::*;
 
@@ -9,7 +15,11 @@ module lfib_shadow_tb;
   localparam logic [15:0] CORRECTED_COUNT = 16'h000C;
   localparam logic [15:0] UNCORRECTABLE_COUNT = 16'h0010;
   localparam logic [15:0] LAST_UNCORRECTABLE = 16'h0014;
+  localparam logic [15:0] INJECT_CONTROL = 16'h0018;
+  localparam logic [15:0] INJECT_MASK_LOW = 16'h001C;
+  localparam logic [15:0] INJECT_MASK_HIGH = 16'h0020;
   localparam logic [15:0] SCRUB_PASSES = 16'h0024;
+  localparam logic [31:0] INJECT_SHADOW = 32'd1;
 
   localparam logic [15:0] DESCRIPTOR_BASE = 16'h1000;
   localparam logic [15:0] MEMBER_BASE = 16'h2000;
@@ -176,6 +186,55 @@ module lfib_shadow_tb;
     #(WATCHDOG_NS);
     fail($sformatf("watchdog at %0.0f ns", WATCHDOG_NS));
     finish_run();
+  end
+
+  // Broadcast fences at the update partition's output (specification, section Write ordering): after a descriptor
+  // broadcast at cycle n, no member or range broadcast before n + 9; after a member broadcast at n, no range
+  // broadcast before n + 5. Scrub steps count as broadcasts. Each broadcast that comes at its fence's first allowed
+  // cycle is counted, so that a run shows the fences were met at their limit and not only by slack.
+  localparam longint NEVER = -1000;
+  longint last_descriptor_broadcast = NEVER;
+  longint last_member_broadcast = NEVER;
+  int member_at_fence = 0;
+  int range_at_descriptor_fence = 0;
+  int range_at_member_fence = 0;
+  int fence_violations = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_update.bc_valid) begin
+      case (dut.u_update.bc_table)
+        TABLE_DESCRIPTOR:
+          last_descriptor_broadcast <= clk_edges;
+        TABLE_MEMBER: begin
+          if (clk_edges < last_descriptor_broadcast + 9) begin
+            fence_violations++;
+            fail($sformatf("member broadcast at clk edge %0d, %0d cycles after a descriptor broadcast (at least 9)",
+                           clk_edges, clk_edges - last_descriptor_broadcast));
+          end
+          if (clk_edges == last_descriptor_broadcast + 9)
+            member_at_fence++;
+          last_member_broadcast <= clk_edges;
+        end
+        TABLE_RANGE: begin
+          if (clk_edges < last_descriptor_broadcast + 9) begin
+            fence_violations++;
+            fail($sformatf("range broadcast at clk edge %0d, %0d cycles after a descriptor broadcast (at least 9)",
+                           clk_edges, clk_edges - last_descriptor_broadcast));
+          end
+          if (clk_edges < last_member_broadcast + 5) begin
+            fence_violations++;
+            fail($sformatf("range broadcast at clk edge %0d, %0d cycles after a member broadcast (at least 5)",
+                           clk_edges, clk_edges - last_member_broadcast));
+          end
+          if (clk_edges == last_descriptor_broadcast + 9)
+            range_at_descriptor_fence++;
+          if (clk_edges == last_member_broadcast + 5)
+            range_at_member_fence++;
+        end
+        default:
+          fail($sformatf("broadcast of table code %0d at clk edge %0d", dut.u_update.bc_table, clk_edges));
+      endcase
+    end
   end
 
   // ahb master, one transfer at a time, driving and sampling at falling hclk edges
@@ -413,6 +472,64 @@ module lfib_shadow_tb;
       fail($sformatf("STATUS %08h after scrub was turned off", status));
   endtask
 
+  // A single error planted in the shadow alone at every codeword bit of every table, one entry a bit, over the
+  // entries already written. A read returns the corrected word with OKAY and counts nothing; a scrub pass corrects
+  // and counts each of them once, and a second pass finds nothing (Kowloon-LFIB Interface, section Registers).
+  int planted [3];
+
+  task automatic plant_single_errors();
+    int table_entry [3] = '{0, 0, 0};
+    foreach (entries[i]) begin
+      int t;
+      int b;
+      logic [63:0] mask;
+      t = int'(entries[i].table_id);
+      b = table_entry[t];
+      table_entry[t]++;
+      if (b >= code_bits[t])
+        continue;
+      mask = 64'd1 << b;
+      write_word(INJECT_MASK_LOW, mask[31:0]);
+      write_word(INJECT_MASK_HIGH, mask[63:32]);
+      write_word(INJECT_CONTROL, INJECT_SHADOW);
+      write_entry(entries[i]);
+      planted[t]++;
+    end
+    $display("single errors planted in the shadow: descriptor %0d, member %0d, range %0d",
+             planted[TABLE_DESCRIPTOR], planted[TABLE_MEMBER], planted[TABLE_RANGE]);
+  endtask
+
+  task automatic check_scrub_counts(int corrected, string when);
+    expect_word(CORRECTED_COUNT, 32'(corrected), {"CORRECTED_COUNT ", when});
+    expect_word(UNCORRECTABLE_COUNT, 32'd0, {"UNCORRECTABLE_COUNT ", when});
+    expect_word(LAST_UNCORRECTABLE, 32'd0, {"LAST_UNCORRECTABLE ", when});
+  endtask
+
+  // Scrub at interval 1 while member and range entries are written again with their own data, so that software
+  // commands wait behind scrub steps and meet the fences at their first allowed cycle, during a whole pass.
+  task automatic fences_under_scrub();
+    logic [31:0] passes;
+    int rounds;
+    write_word(SCRUB_INTERVAL, 32'd1);
+    write_word(SCRUB_PASSES, 32'd0);
+    write_word(CONTROL, 32'd1);
+    rounds = 0;
+    do begin
+      foreach (entries[i])
+        if (entries[i].table_id != TABLE_DESCRIPTOR && (i % 8 == rounds % 8))
+          write_entry(entries[i]);
+      read_word(SCRUB_PASSES, passes);
+      rounds++;
+    end while (passes[15:0] == 16'd0 && rounds < 4 * SCRUB_POLL_LIMIT);
+    write_word(CONTROL, 32'd0);
+    if (passes[15:0] == 16'd0)
+      fail("no scrub pass completed while entries were written");
+    $display("fences: member at the descriptor fence %0d, range at the descriptor fence %0d, range at the member fence %0d",
+             member_at_fence, range_at_descriptor_fence, range_at_member_fence);
+    if (member_at_fence == 0 || range_at_member_fence == 0)
+      fail("the fences were never met at their first allowed cycle, so the fence checks saw no limit case");
+  endtask
+
   initial begin
     build_columns();
     build_entries();
@@ -433,6 +550,24 @@ module lfib_shadow_tb;
     check_counters("after the scrub pass");
     foreach (entries[i])
       check_entry(entries[i], "after scrub");
+
+    plant_single_errors();
+    foreach (entries[i])
+      check_entry(entries[i], "read with a single error");
+    check_counters("after the reads with single errors");
+    scrub_pass();
+    check_scrub_counts(planted[TABLE_DESCRIPTOR] + planted[TABLE_MEMBER] + planted[TABLE_RANGE],
+                       "after the pass over single errors");
+    write_word(CORRECTED_COUNT, 32'd0);
+    scrub_pass();
+    check_counters("after a second pass");
+    foreach (entries[i])
+      check_entry(entries[i], "after the passes over single errors");
+
+    fences_under_scrub();
+    check_counters("after the pass with writes");
+    foreach (entries[i])
+      check_entry(entries[i], "after the pass with writes");
 
     $display("done at %0.0f ns, clk edge %0d", $realtime, clk_edges);
     finish_run();

@@ -19,6 +19,15 @@ NAMED = [
     ("range_bank_bit9_stuck0", "u_range_bank", "range_write_data", 34, 9, 0),
 ]
 
+# name, file under rtl/, text, replacement: one edit that the later phases of the bench must catch
+EDITS = [
+    ("decode_misses_single_data_errors", "lfib_secded_decode.sv",
+     "(syndrome == columns[i])", "((syndrome ^ 7'd2) == columns[i])"),
+    ("range_ignores_member_fence", "lfib_update_sequencer.sv",
+     "default: fence_clear = (descriptor_fence == 4'd0) && (member_fence == 3'd0);",
+     "default: fence_clear = (descriptor_fence == 4'd0);"),
+]
+
 # shadow bank path, width
 BANKS = [(f"lfib_shadow_tb.dut.u_update.u_sequencer.u_descriptor_bank{k}", 32) for k in range(4)]
 BANKS += [(f"lfib_shadow_tb.dut.u_update.u_sequencer.u_member_bank{k}", 64) for k in range(4)]
@@ -81,6 +90,21 @@ def run_named(work_root, name, instance, signal, width, bit, value):
     return caught
 
 
+def run_edit(work_root, name, file_name, text, replacement):
+    rtl = copy_rtl(work_root / name)
+    path = rtl / file_name
+    source = path.read_text()
+    if source.count(text) != 1:
+        print(f"{name:32} edit not applied")
+        return False
+    path.write_text(source.replace(text, replacement))
+    completed = subprocess.run([str(RUN), str(rtl), str(work_root / name)], capture_output=True, text=True)
+    verdict = bench_verdict(completed.stdout)
+    caught = completed.returncode != 0 and verdict.startswith("BENCH FAIL")
+    print(f"{name:32} {'caught' if caught else 'MISSED'}  {verdict}")
+    return caught
+
+
 def run_sweep(work_root):
     work = work_root / "sweep"
     rtl = copy_rtl(work)
@@ -134,6 +158,7 @@ def main():
     work_root = Path(arguments.work).resolve()
 
     results = [run_named(work_root, *mutant) for mutant in NAMED]
+    results += [run_edit(work_root, *edit) for edit in EDITS]
     if arguments.sweep:
         results.append(run_sweep(work_root))
     return 0 if all(results) else 1
