@@ -6,7 +6,8 @@ FORMAL_MUTANT_TASKS := \
   mutant25:prove mutant25:below mutant25:reach mutant25:ideal_three mutant25:ideal_two \
   mutant101_sequencer:prove mutant101_sequencer:unmasked \
   mutant101_lane_side:stage_prove mutant101_lane_side:stage_unrelated \
-  mutant101_lane_side:buffer_prove mutant101_lane_side:buffer_unrelated
+  mutant101_lane_side:buffer_prove mutant101_lane_side:buffer_unrelated \
+  mutant28:prove mutant28:bit0
 
 .PHONY: mutant-proofs
 
@@ -15,7 +16,10 @@ mutant-proofs:
 	@mkdir -p $(FORMAL_MUTANT_DIR)
 	python3 $(FORMAL_MUTANT_SOURCES)/mutate.py 25 --rtl rtl --out $(FORMAL_MUTANT_DIR)/rtl_25
 	python3 $(FORMAL_MUTANT_SOURCES)/mutate.py 101 --rtl rtl --out $(FORMAL_MUTANT_DIR)/rtl_101
+	python3 $(FORMAL_MUTANT_SOURCES)/mutate.py 28 --rtl rtl --out $(FORMAL_MUTANT_DIR)/rtl_28
+	python3 $(FORMAL_MUTANT_SOURCES)/mutate.py 28_bit0 --rtl rtl --out $(FORMAL_MUTANT_DIR)/rtl_28_bit0
 	cd $(FORMAL_MUTANT_SOURCES) && timeout 900 yosys -q -l $(FORMAL_MUTANT_DIR)/broadcast_fanout.log broadcast_fanout.ys
+	cd $(FORMAL_MUTANT_SOURCES) && timeout 900 yosys -q -l $(FORMAL_MUTANT_DIR)/holdoff_fanout.log holdoff_fanout.ys
 	@failed=0; \
 	for item in $(FORMAL_MUTANT_TASKS); do \
 	  file=$${item%%:*}; task=$${item##*:}; \

@@ -94,14 +94,24 @@ with the testbench alone.
 The survivors left
 ------------------
 
-These are arguments from the RTL, not proofs, unless a proof is named.
+These are arguments from the RTL, not proofs, except where a proof is named.
 
 - Mutant 28 inverts the read of bit 2 of the 4-bit holdoff counter. The
   stored value then runs 0, 5, 2, 7, 4, 1, 6, 3, 8, 13, 10, 15, 12, 9, 14,
   11 and the value read 4, 1, 6, 3, 0, 5, 2, 7, 12, 9, 14, 11, 8, 13, 10,
   15: the read value reaches 15 on the sixteenth cycle, as without the
-  mutant, and the counter feeds nothing else. Sign-off's own proof needs the
-  256 cycles of the shadow clear first and is undecided.
+  mutant. Sign-off's own proof starts from zeros and needs the 256 cycles of
+  the shadow clear first; it is undecided. It is now proved equivalent by
+  ``make mutant-proofs`` (``formal/mutants/mutant28.sby``): the sequencer
+  with and without the mutant, the end of the shadow clear cut into a free
+  input, ``broadcast_enabled`` equal in every cycle (PDR, 2 s). The task
+  ``bit0``, which inverts bit 0 instead and so starts broadcasts 8 cycles
+  early, must fail and does (3 s). ``formal/mutants/holdoff_fanout.ys``
+  checks the rest of the argument on the unmutated sequencer: through logic
+  alone the counter reaches its own register and ``broadcast_enabled``'s,
+  and no output. It was seen to fail (3 registers reached instead of 2) on a
+  copy whose member read data carries the counter. The whole target took
+  111 s. Sign-off still counts the mutant as a survivor.
 - Mutant 105 loads the command payload in every ``hclk`` cycle instead of
   only at a start. The slave's start values stay constant while a transfer
   waits, since an AHB-Lite master holds HWDATA through wait states, and the

@@ -14,6 +14,48 @@ MUTANTS = {
         "      if (holdoff_count == 4'hF) begin\n        broadcast_enabled <= 1'b1;\n",
         "      if (1'b1) begin\n        broadcast_enabled <= 1'b1;\n",
     ),
+    # every read of bit 2 of the holdoff counter inverted, as the draw's Q pin; 28_bit0 inverts bit 0, which is not
+    # equivalent and must fail the same proof
+    "28": (
+        "lfib_update_sequencer.sv",
+        "  // lanes clear a few cycles later than the shadow, so hold broadcasts off for 16 more cycles\n"
+        "  always_ff @(posedge clk) begin\n"
+        "    if (!rst_n) begin\n"
+        "      holdoff_count <= 4'd0;\n"
+        "      broadcast_enabled <= 1'b0;\n"
+        "    end else if (clear_done && !broadcast_enabled) begin\n"
+        "      holdoff_count <= holdoff_count + 4'd1;\n",
+        "  // lanes clear a few cycles later than the shadow, so hold broadcasts off for 16 more cycles\n"
+        "  logic [3:0] holdoff_stored;\n"
+        "  assign holdoff_count = holdoff_stored ^ 4'b0100;\n"
+        "\n"
+        "  always_ff @(posedge clk) begin\n"
+        "    if (!rst_n) begin\n"
+        "      holdoff_stored <= 4'd0;\n"
+        "      broadcast_enabled <= 1'b0;\n"
+        "    end else if (clear_done && !broadcast_enabled) begin\n"
+        "      holdoff_stored <= holdoff_count + 4'd1;\n",
+    ),
+    "28_bit0": (
+        "lfib_update_sequencer.sv",
+        "  // lanes clear a few cycles later than the shadow, so hold broadcasts off for 16 more cycles\n"
+        "  always_ff @(posedge clk) begin\n"
+        "    if (!rst_n) begin\n"
+        "      holdoff_count <= 4'd0;\n"
+        "      broadcast_enabled <= 1'b0;\n"
+        "    end else if (clear_done && !broadcast_enabled) begin\n"
+        "      holdoff_count <= holdoff_count + 4'd1;\n",
+        "  // lanes clear a few cycles later than the shadow, so hold broadcasts off for 16 more cycles\n"
+        "  logic [3:0] holdoff_stored;\n"
+        "  assign holdoff_count = holdoff_stored ^ 4'b0001;\n"
+        "\n"
+        "  always_ff @(posedge clk) begin\n"
+        "    if (!rst_n) begin\n"
+        "      holdoff_stored <= 4'd0;\n"
+        "      broadcast_enabled <= 1'b0;\n"
+        "    end else if (clear_done && !broadcast_enabled) begin\n"
+        "      holdoff_stored <= holdoff_count + 4'd1;\n",
+    ),
     "101": (
         "lfib_update_sequencer.sv",
         "    if (broadcast_fire) begin\n"

@@ -229,7 +229,7 @@ Debian's `rumur`. Everything else is in this repository.
 | `make test` | what CI runs (`.ci/run` calls it): model checks, vector check, the clock gate benches, `signoff run --only lock,design,bench` at every level with mutants at the top, the lane flow through global placement, `signoff run --early` on every level, and the floorplan and scan target check |
 | `make -f mk/bench.mk bench` | all fifteen bench runs (sign-off runs the first twelve, the most that its configuration takes; `reset_sweep` and the two `power_on` runs are in `make bench` only) |
 | `make model` | the two Murphi models, outside CI |
-| `make mutant-proofs` | the SBY proofs that mutants 25 and 101 of the sign-off draw are equivalent under the stated conditions, each with a run that must fail (record m03), outside CI |
+| `make mutant-proofs` | the SBY proofs that mutants 25 and 101 of the earlier sign-off draw (record m03) and mutant 28 of the update partition's draw on the current sources (record m04) are equivalent under the stated conditions, each with a run that must fail, outside CI |
 | `make flow-lfib_lane`, `make flow-lfib_update`, `make flow-lfib_top` | one level through its stages; a stage reruns only when the checksum of its inputs changes |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run --record` on each level (the partitions while the top is built) and the own checks |
 | `make compare-builds BEFORE=DIR` | another build's final layout files (SHA-256 without their dates of writing) and sign-off figures against this one's, level by level |
