@@ -118,12 +118,17 @@ These are arguments from the RTL, not proofs, except where a proof is named.
   sequencer copies the payload in the cycle it takes the command, so a
   compliant master sees no difference.
 - Mutant 108 never sets ``command_outstanding``. The flag holds a new
-  command back while the sequencer finishes one that ``hresetn`` abandoned,
-  but the sequencer takes a command only in its idle state, which it reaches
-  in the cycle of the old command's completion pulse, one cycle before the
-  new command can be marked taken. The testbench's resets of the fabric
-  side during commands (``fabric_reset``, ``both_resets``) did not show a
-  difference.
+  command back while the sequencer finishes one that ``hresetn`` abandoned.
+  The sequencer takes a command only in its idle state, and it enters that
+  state in the cycle in which the old command's completion pulse stands.
+  With the mutant a waiting command can be taken in that cycle, one cycle
+  earlier than with the flag; the old pulse then falls before the new
+  command is marked taken, so it does not answer the new command, and the
+  answer payload that it loads is overwritten by the new command's
+  completion before the acknowledge rises. Only the answer's timing moves,
+  by one ``clk`` cycle, which the ``hclk`` side's synchronizer mostly hides.
+  The testbench's resets of the fabric side during commands
+  (``fabric_reset``, ``both_resets``) did not show a difference.
 
 Release run
 -----------
