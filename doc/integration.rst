@@ -27,23 +27,24 @@ and drop. Its views are written to ``build/handoff/1.1`` by ``make
 handoff``, and the lanes' abstract differs from release 1.0 in its
 obstructions and in listing the supply pins first.
 
-Release 1.2 candidate
-=====================
+Release 1.2
+===========
 
-The build of runs p02 and p04 is the candidate for release 1.2, a drop-in
-replacement for release 1.1 with less power and a designed top clock. It
-is signed off level by level (``signoff run --record``, SIGNOFF PASS at
-every level) and passes flat timing in both modes; the rebuild from a clean
-checkout and the release runs are still to be run. Its ports, pins,
-outline, port budgets and frozen constraint sets are those of release 1.1.
-For chip integration it changes the following.
+Release 1.2, commit fd3b97e, is a drop-in replacement for release 1.1 with
+less power and a designed top clock. Its layouts were built as the
+candidate of runs p02 and p04 and rebuilt byte for byte from a fresh clone
+by ``make signoff`` (run c02). Sign-off gives SIGNOFF PASS at every level,
+in ordinary runs and in the release runs s19 to s21, and flat timing passes
+in both modes. Its ports, pins, outline, port budgets and frozen constraint
+sets are those of release 1.1. ``make handoff`` at that commit writes its
+views. For chip integration it changes the following.
 
 .. list-table::
    :header-rows: 1
 
    * - View or figure
      - 1.1
-     - 1.2 candidate
+     - 1.2
      - What integration redoes
    * - LEF of the top (pins, size)
      - 2,954 pins, 416.772 x 181.170 um

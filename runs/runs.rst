@@ -552,4 +552,44 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 0
      - SIGNOFF PASS, 29 checks, lock and record compared; mutants 27 of 30 and 18 of 20 with the testbench alone
+   * - c02
+     - all
+     - ``make signoff`` from a fresh clone of the release 1.2 sources (de372b3, pulled to fd3b97e before the top's stages; no flow input changed), on the pinned thread counts
+     - sign-off
+     - +50.5 (lane), +148.1 (update), +126.8 (top)
+     - 0
+     - +1.7, +3.3, +8.4 (FF); flat +2.4 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS at every level (28, 28 and 29 checks, lock compared); every level's netlist, DEF and views byte for byte as p02 and p04 (record c02)
+   * - s19
+     - lfib_lane
+     - release run (``--release``) on the build of run c02, at commit fd3b97e
+     - sign-off
+     - +50.5
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, lock and record compared
+   * - s20
+     - lfib_update
+     - release run (``--release``) on the build of run c02, at commit fd3b97e
+     - sign-off
+     - +148.1
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, lock and record compared; mutants 27 of 30 and 18 of 20 with the testbench alone
+   * - s21
+     - lfib_top
+     - release run (``--release``) on the build of run c02, at commit fd3b97e
+     - sign-off
+     - +126.8
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks, lock and record compared
 

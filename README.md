@@ -9,14 +9,24 @@ the 500 MHz fabric clock and a SEC-DED shadow of all three tables, and
 broadcasts ordered writes to the lanes. The top carries the parser's 576-bit
 header bus through two register stages. There are 45 SRAM macros.
 
-![lfib_top, routed (run c01), M3 to M7](doc/images/lfib_top.png)
+![lfib_top, routed (runs p04 and c02), M3 to M7](doc/images/lfib_top.png)
 
-The routed block (run c01): the update partition at the west end and the
-four lanes, the channels between them, and the M6 band across the middle,
-where the header and broadcast buses cross the partitions on designed
-repeaters. M7 straps run north and south over the whole die.
+The routed block of release 1.2 (runs p04 and c02): the update partition
+at the west end and the four lanes, the channels between them, and the M6
+band across the middle, where the header and broadcast buses cross the
+partitions on designed repeaters. M7 straps run north and south over the
+whole die.
 
-Every level is signed off. Run c01 rebuilt the three levels from a fresh
+The current release is 1.2, commit fd3b97e (section Release 1.2): a
+drop-in replacement for release 1.1 that takes 109.4 mW off its 305.4 mW
+(estimates) with a designed top clock. Run c02 rebuilt it from a fresh
+clone with `make signoff`, and `signoff run` gives SIGNOFF PASS for
+`lfib_lane`, `lfib_update` and `lfib_top` (28, 28 and 29 checks); the
+release runs give SIGNOFF PASS at every level (29, 29 and 30 checks, runs
+s19 to s21). Flat timing passes in both modes, and the pending list is
+empty. The sections up to Release 1.1 describe releases 1.0 and 1.1.
+
+Release 1.0: every level is signed off. Run c01 rebuilt the three levels from a fresh
 clone with `make signoff` at the pinned thread counts, and `signoff run`
 gives SIGNOFF PASS for `lfib_lane`, `lfib_update` and `lfib_top` (27, 27
 and 29 checks passed, none failed, record c01). Flat timing across the
@@ -33,7 +43,7 @@ records and documents.
 RTL freeze is declared at commit 77fedc0. Later RTL changes need a reason
 from a report, a review or a failing test.
 
-## Targets and results
+## Targets and results of release 1.0
 
 Figures come from the runs named. The RTL is that of commit 77fedc0. Run
 c01 is `make signoff` from a fresh clone at commit 9cd2b4b, whose flow is
@@ -115,19 +125,18 @@ to `build/handoff/1.1`.
 
 ## Sources after release 1.1
 
-The sources now carry ECO 1: its patches are merged into `rtl/`, `model/`,
+The sources carry ECO 1: its patches are merged into `rtl/`, `model/`,
 `tests/cases` and `doc/`, and `tb/` is the testbench of release 1.1 with
 its vectors read from `tests/cases`, equal to the locked testbench. A build
 of these sources makes the change by synthesis. The ECO's stages, its
 configurations `lfib_lane-eco1` and `lfib_top-eco1`, `make eco1` and
-`make eco1-sources` have left this branch; they are at commit 1e36ab9. No
-layout of these sources has been signed off yet: the signed-off layouts
-are those of releases 1.0 and 1.1.
+`make eco1-sources` have left this branch; they are at commit 1e36ab9.
+Release 1.2 is the first layout of these sources that is signed off.
 
-## Release 1.2 candidate: power recovery
+## Release 1.2: power recovery
 
-Release 1.2 is to be a drop-in replacement for release 1.1 that takes at
-least 10% off the 162.9 mW that release 1.1 spends beyond its SRAMs' fixed
+Release 1.2 is a drop-in replacement for release 1.1 that takes at least
+10% off the 162.9 mW that release 1.1 spends beyond its SRAMs' fixed
 142.5 mW, with a designed top clock. Function, ports and their cycle
 behaviour, latency, throughput, outline, pins, port budgets and the
 partitions' frozen constraint sets are those of release 1.1, and `tb/` is
@@ -148,34 +157,46 @@ the locked testbench.
   cell is added after routing, and the hold ECO stage is gone
   (specification, section Clock distribution; records p03 and p04).
 
-The candidate is the build of runs p02 and p04, from commit 8cd5b34 with
-the fill stage of commit 9bd9cde. `signoff run --record` gives SIGNOFF PASS
-for `lfib_lane` (28 checks), `lfib_update` (28) and `lfib_top` (29), and
-flat timing passes in both modes. The release runs on the candidate
-(`signoff run --release`, runs s15 to s17) give SIGNOFF PASS for
-`lfib_lane` (29 checks) and `lfib_top` (30), and SIGNOFF FAIL for
-`lfib_update` on its mutant check alone: at a release only the testbench
-counts, and the locked testbench catches 25 of the 30 drawn mutants against
-26 required (open items). Release 1.2 is not stated: that check and a
-`make signoff` from a clean checkout stand between the candidate and it.
+Release 1.2 is commit fd3b97e, the commit whose sources, flow,
+constraints, vectors and sign-off configurations its release runs read;
+the commits after it change only records, documents and pictures. Its
+layouts were first built stage by stage (runs p02 and p04, the candidate)
+and then rebuilt from a fresh clone by `make signoff` (run c02): every
+level's final netlist, DEF and views came out byte for byte as the
+candidate's. On that build `signoff run --record` gives SIGNOFF PASS for
+`lfib_lane` (28 checks), `lfib_update` (28) and `lfib_top` (29), with the
+lock compared and the figures of the candidate, and the release runs
+(`signoff run --release`) give SIGNOFF PASS for `lfib_lane` (29 checks,
+run s19), `lfib_update` (29, run s20) and `lfib_top` (30, run s21). Flat
+timing passes in both modes and the own checks pass (record c02).
 
-| Figure (estimates where power or drop) | 1.1 | 1.2 candidate | Run |
+The release runs on the candidate (s15 to s17) had failed `lfib_update` on
+its mutant check alone, where only the testbench counts: the locked
+testbench caught 25 of the 30 drawn mutants against 26. The vectors in
+`tests/cases` now end with a scrub window that catches two of the
+survivors, and the extra bench `tests/shadow` catches two more (record
+m04): 27 of 30 and 18 of 20 with the testbench alone, 29 of 30 with the
+extra bench. Mutant 28 of that draw is proved equivalent by `make
+mutant-proofs`.
+
+| Figure (estimates where power or drop) | 1.1 | 1.2 | Run |
 |---|---|---|---|
-| Power at TT on the workload, block | 305.43 mW | 195.99 mW | p01, p04 |
-| Beyond the SRAMs' fixed 142.5 mW | 162.93 mW | 53.49 mW (-67%) | p01, p04 |
-| Lane: power, SRAM views, cells' clock / registers / logic | 58.49, 25.41, 1.53 / 2.06 / 0.99 mW | 37.31, 4.29, 1.46 / 2.07 / 0.99 mW | p02 |
-| Update: power, SRAM views, cells' clock / registers / logic | 55.96, 25.38, 0.94 / 1.03 / 0.10 mW | 32.41, 1.92, 0.85 / 1.03 / 0.10 mW | p02 |
-| Top's own cells: power, clock / registers / logic | 15.53, 2.39 / 2.84 / 10.29 mW | 14.36, 1.40 / 2.83 / 10.13 mW | p04 |
-| Top clock insertion (mean, SS / TT / FF) | 524.5 / 392.5 / 313.7 ps | 322.0 / 239.1 / 191.4 ps | p04 |
-| Port register skew, SS / TT / FF (limit 50 ps) | 40.3 / 28.7 / 21.2 ps | 7.1 / 4.6 / 3.8 ps | p04 |
-| Top clock cells | 784, among them 526 leaf delay buffers and 41 that the ECO added after routing | 173, none added after routing | p04 |
-| Setup at SS / hold at FF, lane | +20.1 / +3.0 ps | +50.5 / +1.7 ps | p02 |
-| Setup at SS / hold at FF, update | +219.3 / +5.6 ps | +148.1 / +3.3 ps | p02 |
-| Setup at SS / hold at FF, top | +137.4 / +11.9 ps | +126.8 / +8.4 ps | p04 |
-| Flat timing, func (setup / hold) and shift | +20.1 / +5.6, +380.3 / +5.6 ps | +50.5 / +2.4, +567.9 / +7.5 ps | p04 |
-| Cells, cell area: lane, update, top's own | 14,347, 2,271.2; 6,459, 889.1; 12,034, 1,365.5 um² | 14,468, 2,270.8; 6,364, 884.9; 10,937, 1,284.5 um² | p02, p04 |
-| SLVT share: lane, update, top | 8.1%, 11.4%, 0.3% | 11.4%, 11.5%, 0.1% | p04 |
-| Static drop, top grid VDD / VSS | 1.67% / 1.52% | 1.29% / 1.14% | p04 |
+| Power at TT on the workload, block | 305.43 mW | 195.99 mW | p01, p04, c02 |
+| Beyond the SRAMs' fixed 142.5 mW | 162.93 mW | 53.49 mW (-67%) | p01, p04, c02 |
+| Lane: power, SRAM views, cells' clock / registers / logic | 58.49, 25.41, 1.53 / 2.06 / 0.99 mW | 37.31, 4.29, 1.46 / 2.07 / 0.99 mW | p02, c02 |
+| Update: power, SRAM views, cells' clock / registers / logic | 55.96, 25.38, 0.94 / 1.03 / 0.10 mW | 32.41, 1.92, 0.85 / 1.03 / 0.10 mW | p02, c02 |
+| Top's own cells: power, clock / registers / logic | 15.53, 2.39 / 2.84 / 10.29 mW | 14.36, 1.40 / 2.83 / 10.13 mW | p04, c02 |
+| Top clock insertion (mean, SS / TT / FF) | 524.5 / 392.5 / 313.7 ps | 322.0 / 239.1 / 191.4 ps | p04, c02 |
+| Port register skew, SS / TT / FF (limit 50 ps) | 40.3 / 28.7 / 21.2 ps | 7.1 / 4.6 / 3.8 ps | p04, c02 |
+| Top clock cells | 784, among them 526 leaf delay buffers and 41 that the ECO added after routing | 173, none added after routing | p04, c02 |
+| Setup at SS / hold at FF, lane | +20.1 / +3.0 ps | +50.5 / +1.7 ps | p02, c02 |
+| Setup at SS / hold at FF, update | +219.3 / +5.6 ps | +148.1 / +3.3 ps | p02, c02 |
+| Setup at SS / hold at FF, top | +137.4 / +11.9 ps | +126.8 / +8.4 ps | p04, c02 |
+| Flat timing, func (setup / hold) and shift | +20.1 / +5.6, +380.3 / +5.6 ps | +50.5 / +2.4, +567.9 / +7.5 ps | p04, c02 |
+| Cells, cell area: lane, update, top's own | 14,347, 2,271.2; 6,459, 889.1; 12,034, 1,365.5 um² | 14,468, 2,270.8; 6,364, 884.9; 10,937, 1,284.5 um² | p02, p04, c02 |
+| SLVT share: lane, update, top | 8.1%, 11.4%, 0.3% | 11.4%, 11.5%, 0.1% | p04, c02 |
+| Static drop, top grid VDD / VSS | 1.67% / 1.52% | 1.29% / 1.14% | p04, c02 |
+| Static drop summed at the partitions' pins, worst rail | 2.06% | 1.36% | c01, c02 |
 
 The drop-in check (`make view-readback VIEW_AGAINST=...`) finds every pin
 and the size of the top's, the lane's and the update partition's LEF
@@ -243,17 +264,20 @@ Build results go to `build/`, which may be a link to a cache folder.
 
 ## Open items
 
-- Release 1.2 is not stated: the candidate (runs p02 and p04) was built
-  stage by stage in one build folder, and `make signoff` from a clean
-  checkout has not been run on its commits, nor the release runs on such a
-  rebuild.
-- At a release the sign-off counts only the testbench in its mutant check,
-  and the locked testbench catches 25 of the 30 mutants that it draws over
-  the update partition's modules, against 26 required. The new survivor
-  holds one bit of the write data into a shadow bank, which SEC-DED
-  corrects on every read; the extra bench `tests/shadow` catches it and
-  every other stuck bit of the nine banks' write data, and counts in the
-  ordinary sign-off runs (record p02).
+- Three mutants of the update partition's sign-off draw survive the
+  testbench and the extra bench (record m04): 28 (the holdoff counter's
+  bit 2 read inverted), proved equivalent by `make mutant-proofs` with the
+  end of the shadow clear taken as a free input, which the sign-off's own
+  proof from zeros does not decide; 105 (the command payload loaded in
+  every `hclk` cycle), which an AHB-Lite master that holds HWDATA through
+  wait states cannot show; and 108 (`command_outstanding` never set), which
+  moves an answer after an abandoned command by one `clk` cycle. The last
+  two rest on arguments from the RTL, not on proofs.
+- The vectors' scrub window relies on the walk's speed: at the interval of
+  64 it reached descriptor 1 and not 3 in the window, and at an interval of
+  1 it reached descriptor 28 (record m04). A window less than half as long,
+  or several times longer, would move one of the bounds past the marker at
+  descriptor 12, and the vectors would then need a new window.
 - The top's tree stage balances the partitions against the channels on
   placement estimates with every clock wire on M5. On the routed top of run
   p04 the lanes' registers lie 27 to 32 ps behind the top's mean (update 4
@@ -266,8 +290,8 @@ Build results go to `build/`, which may be a link to a cache folder.
   crossing repeaters at the top, mostly wire switching) was not pursued.
 - Port register skew at SS had 9.7 ps of margin in releases 1.0 and 1.1
   (40.3 ps against 50 ps, run c01), from a stock tree balanced at FF and an
-  ECO after routing that delayed early leaves (record r21). The 1.2
-  candidate's designed trunk gives 7.1 ps (run p04).
+  ECO after routing that delayed early leaves (record r21). Release 1.2's
+  designed trunk gives 7.1 ps (runs p04 and c02).
 - The hold margin of 24 ps toward the partitions' outputs rests on one
   path, the update partition's `bc_data[33]` (record r18). The other
   outputs' view arcs have not been compared with their netlists.
