@@ -9,7 +9,8 @@ function behind the ports, the table formats and the reset lengths are
 given in Kowloon-LFIB Specification. All ports are scalars or packed
 vectors, and all outputs of the lane and of the update partition come
 straight from flops. A transfer on a valid and ready pair happens at a
-rising edge at which both are 1.
+rising edge at which both are 1. While ready is 0, the sender may drop
+valid or change the request.
 
 Top ports
 =========
@@ -58,7 +59,8 @@ Port                 Dir  Width  Clock   Function
 
 The header bus passes ``u_header_stage_a`` and ``u_header_stage_b``, two
 576-bit stages with no reset and no enable, so ``hdr_out`` in cycle t + 2
-equals ``hdr_in`` in cycle t, in both modes and during either reset. Scan
+equals ``hdr_in`` in cycle t, in func and during either reset. In shift
+the stages are part of chains [12:11]. Scan
 bits [2k+1:2k] belong to ``u_lane{k}``, bits [10:8] to ``u_update`` and bits
 [12:11] to the top's own chains.
 
@@ -183,8 +185,8 @@ partition keeps the following rules at its ``bc_*`` outputs:
 * no write is sent until 16 cycles after ``STATUS.clear_done`` rises
 
 A table write's broadcast leaves the update partition before its AHB OKAY,
-so any lookup that a lane accepts 5 or more ``clk`` cycles after the
-``hclk`` edge that completes the OKAY sees the write.
+so any lookup that a lane accepts at the fifth ``clk`` edge after the
+``hclk`` edge that completes the OKAY, or later, sees the write.
 
 AHB-Lite port
 =============
@@ -315,6 +317,8 @@ Resets at the ports
 
 The minimum lengths are 16 ``clk`` cycles for ``rst_n`` and 4 ``hclk``
 cycles for ``hresetn``. Both clocks must run during either reset.
+Outside reset, ``hclk`` may stop while no AHB transfer is in progress, and
+``clk`` while, in addition, no lookup is in flight.
 
 Core reset
 ----------
@@ -335,10 +339,10 @@ rises, each one edge later when the synchronizer resolves late.
 While the update partition is in reset, each executed AHB transfer gets
 ERROR. A transfer whose command the sequencer held when the reset arrived
 also gets ERROR, and whatever that command had changed is removed by the
-clear. A transfer that
-starts within a few cycles of the release may get ERROR or execute, and its
-response tells which. ``STATUS.clear_done`` rises no later than 272 ``clk``
-cycles after ``rst_n`` rises at the top port. Until then table accesses
+clear. A transfer that is still waiting when ``rst_n`` rises at the top
+port may get ERROR or execute, and its response tells which. One accepted
+after that edge executes. ``STATUS.clear_done`` rises no later than 272
+``clk`` cycles after ``rst_n`` rises at the top port. Until then table accesses
 get ERROR, while register accesses work.
 
 Fabric reset
@@ -350,7 +354,8 @@ abandoned and gets no response. Its command is carried out either entirely
 or not at all. A transfer that starts in the first cycle after the release
 is accepted and waits until the command port is ready, then completes
 normally. Lookups, tables and registers are not affected, and the staging
-and the snapshot are cleared.
+and the snapshot are cleared. They are empty when ``hresetn`` ends, also
+after a member access that the reset cut.
 
 Requests that meet
 ==================

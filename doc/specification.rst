@@ -216,7 +216,8 @@ or stall a broadcast, because the credits of the update partition guarantee a
 free entry.
 
 Only the head entry retires, into its bank, and only in a cycle in which the
-lookup at that table's read stage does not read that bank. The descriptor
+lookup at that table's read stage does not read that bank. A lookup that
+carries a descriptor exception reads no member bank. The descriptor
 banks are checked against R1, the member banks against R5 and the range
 bank against R8. The single range bank is free only in a cycle that carries
 no lookup at R8. Each retirement sends a one-cycle pulse on ``bc_credit``
@@ -320,7 +321,11 @@ model (4,323,153 states, about 2 minutes) and the lane pipeline model
 bubble request and the one-in-16 limiter, about 2 minutes) find no error.
 Each property was seen to fail on a deliberately broken copy. The lane
 model leaves out the decode and result stages, and both leave out the AHB
-side, ``hresetn``, SEC-DED and buffers deeper than two entries.
+side, ``hresetn``, SEC-DED and buffers deeper than two entries. The lane
+model lowers ``req_ready`` in the cycle after the edge at which the head's
+wait reaches 8 cycles, one cycle before the RTL, which registers the bubble
+request once more, so it checks retirement by the 17th edge, and the
+counterexample below is the model's.
 
 The models settle the following rules, and each counterexample is a case
 of the testbench.
@@ -346,13 +351,13 @@ of the testbench.
    * - limiter grants only 16 cycles after a grant
      - a grant after 15 cycles gives two refusals in one window of 16
      - every run (assertion)
-   * - a head retires by the 17th edge after it becomes the head
+   * - a head retires by the 18th edge after it becomes the head
      - a range head waits 8 cycles and the bubble reaches R8 7 edges later, so a bound of 16 fails
      - ``forwarding``
 
 The 16-cycle wait after the shadow clear is margin only, because a
 broadcast and a lane's reset travel through the same stages. A full buffer
-of 16 entries drains within 16 x 17 cycles in the worst case.
+of 16 entries drains within 16 x 18 = 288 cycles in the worst case.
 
 Update partition
 ================
@@ -409,7 +414,8 @@ takes one step every ``SCRUB_INTERVAL`` cycles, counted from the end of the
 previous step, and a value of 0 acts as 1. The walk covers descriptors 0 to
 1023, members 0 to 1023 and ranges 0 to 255, 2,304 entries, and then wraps,
 adding one to ``SCRUB_PASSES``. Clearing ``scrub_enable`` stops the walk after
-the current step, and setting it again resumes at the next entry.
+the current step, and setting it again resumes at the next entry. After
+``rst_n`` the walk starts at descriptor 0. ``hresetn`` does not move it.
 
 A step reads and decodes the shadow word. A clean word is broadcast as it
 is. A word with a single error is written back corrected, counted in
@@ -424,32 +430,32 @@ they are not injected.
 Pass time at full lookup load
 -----------------------------
 
-Let s be a step's length without waiting, about 7 cycles (start, read
-issue, read capture, decode, check, encode and broadcast register), and I
-the effective interval. Each broadcast needs a credit in all four lanes, and
-at full lookup load a range write retires only in a bubble, at most one in
-16 cycles. Once the first ``WRITE_BUFFER_DEPTH`` range steps have filled the
-buffers, each further range step must wait for a credit, so range steps
-come no faster than one per 16 cycles. Descriptor and member writes retire
-within a cycle or two when the lookups spread over the four banks, and need
-a bubble each only when all lookups read the bank of the head write. The
-pass time is::
+Let s be a step's length without waiting, 6 cycles from its start to its
+broadcast (read issue, read capture, decode, check, encode and broadcast),
+and I the effective interval. Each broadcast needs a credit in all four
+lanes, and at full lookup load a range write retires only in a bubble, one
+per 18 cycles. Once the first ``WRITE_BUFFER_DEPTH`` range steps have
+filled the buffers, each further range step must wait for a credit, so
+range steps come no faster than one per 18 cycles. Descriptor and member
+writes retire within a cycle or two when the lookups spread over the four
+banks, and need a bubble each only when all lookups read the bank of the
+head write. The pass time is::
 
-   P = 2048 * max(s + I, r) + 256 * max(s + I, 16) + f
+   P = 2048 * max(s + I, r) + 256 * max(s + I, 18) + f
 
 with r = 1 for spread traffic and r = 16 in the worst case, and f at most
 12 cycles of fence waits at the two changes of table.
 
 ==================  =======================  ============================================
-``SCRUB_INTERVAL``  Traffic                  Pass time (estimate, s = 7)
+``SCRUB_INTERVAL``  Traffic                  Pass time (estimate, s = 6)
 ==================  =======================  ============================================
-16 (reset value)    any load                 2,304 x 23 = 52,992 cycles (53 us)
-1                   full load, spread banks  2,048 x 8 + 256 x 16 = 20,480 cycles (20 us)
-1                   full load, one bank      2,304 x 16 = 36,864 cycles (37 us)
-1                   no lookups               2,304 x 8 = 18,432 cycles (18 us)
+16 (reset value)    any load                 2,304 x 22 = 50,688 cycles (51 us)
+1                   full load, spread banks  2,048 x 7 + 256 x 18 = 18,944 cycles (19 us)
+1                   full load, one bank      2,048 x 16 + 256 x 18 = 37,376 cycles (37 us)
+1                   no lookups               2,304 x 7 = 16,128 cycles (16 us)
 ==================  =======================  ============================================
 
-When s + I is 16 or more (an interval of 9 or more), the pass time does not
+When s + I is 18 or more (an interval of 12 or more), the pass time does not
 depend on the lookup load. Each range step costs each lane one refused
 request at full load, 256 per pass.
 

@@ -107,9 +107,9 @@ The reset lengths were also changed in a copy of the testbench.
 to 10 ``clk`` cycles, because lookups accepted before the reset return
 results after it. They pass at 11 to 16 cycles. The lanes reset only
 ``res_valid`` and rely on the pipe draining during the reset. The derived
-need of 7 cycles in Kowloon-LFIB Specification, section Minimum lengths,
-leaves this drain out. Once the synchronizer may lose one edge, the port
-needs 12 cycles, so the margin at 16 is 4 cycles rather than 9.
+need of 12 cycles in Kowloon-LFIB Specification, section Minimum lengths,
+includes this drain and the edge that the synchronizer may lose, so the
+margin at 16 is 4 cycles.
 
 ``fabric_reset``, ``reset_sweep`` and ``both_resets`` pass with ``hresetn``
 at 1, 2 and 3 ``hclk`` cycles. The derived need of 3 cycles comes from a
